@@ -44,6 +44,8 @@ check-eco-gates-selftest:
 
 # The reroute on the flow's gcd block, with every fifth signal net rerouted
 # It runs in minutes, where the B0 block takes hours to reach.
+# The flow's Makefile gives some .sdc files no rule of their own, so under make -j
+# (as in make signoff) a fresh gcd build stops on them: it runs with -j1.
 probe_home := $(abspath build/reroute_probe)
 probe_env = PROJECT_DIR=$(CURDIR) PROBE_OUT=$(probe_home)/out \
 	PROBE_DB=$(probe_home)/gcd/results/asap7/gcd/base/5_route.odb \
@@ -52,7 +54,7 @@ probe_env = PROJECT_DIR=$(CURDIR) PROBE_OUT=$(probe_home)/out \
 
 .PHONY: reroute-probe
 reroute-probe:
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
 		DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk WORK_HOME=$(probe_home)/gcd NUM_CORES=2 route
 	$(probe_env) openroad -no_init -no_splash -threads 2 -exit eco/reroute_probe.tcl
 	$(probe_env) openroad -no_init -no_splash -threads 2 -exit eco/reroute_check.tcl
