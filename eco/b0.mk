@@ -73,3 +73,9 @@ reroute-probe-selftest: reroute-probe
 	else \
 		echo "reroute_check.tcl failed held copies with extended ends, as it must"; \
 	fi
+
+# Picture of the B0 block with the wires of the nets on the spare cells it uses
+.PHONY: b0-picture
+b0-picture:
+	QT_QPA_PLATFORM=offscreen B0_ODB=$(b0_results)/6_final.odb B0_GATES="$(b0_gate_lists)" \
+		B0_PICTURE=$(work_home)/hru_b0_changes.png openroad -no_init -no_splash -exit eco/b0_picture.tcl

@@ -67,3 +67,8 @@ Not run
 
 The A0 views, own checks, sign-off and drop check, and the B0 side after its first change, had not run when the session ended, and the run stopped with it.
 By these stage times, a whole ``make signoff`` would take about 7 hours on this machine, where the release run took 4.5.
+
+Resumed
+-------
+
+The build survived the stop, and the next session ran the rest of ``make signoff`` on it, both sign-offs included: runs/b0_fourth.rst.

@@ -24,12 +24,12 @@ hru_b0,bench_restore_per_kcycle,1000
 hru_b0,cell_area_um2,9260.43
 hru_b0,core_area_um2,24157.1
 hru_b0,die_area_um2,25523.6
-hru_b0,excepted_endpoints,1068
+hru_b0,excepted_endpoints,1070
 hru_b0,exceptions,16
 hru_b0,hold_slack_ns,0.001925
 hru_b0,max_delays_ns,17.822
 hru_b0,period_ns,1.111
-hru_b0,setup_slack_ns,0.003114
+hru_b0,setup_slack_ns,0.003108
 hru_b0,synth_cells,49363
 hru_b0,timed_endpoints,46368
-hru_b0,wire_length_um,911812
+hru_b0,wire_length_um,911813

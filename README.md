@@ -28,8 +28,14 @@ It failed these checks:
 - the layer XOR: M1 changed at 78 pin ends.
 
 The B0 sign-off ran a second time on the same build, because a memory guard beside the run had stopped one of its routing sessions, and the figures come from that second run.
-Commits `e2a8284` and `1cdbc1b`, after the release, make M1 equal to A0 and let the audit find the bounds' path, on the same A0 block (runs/b0_third.rst).
-The 50 routing markers remain after three attempts and are listed in `signoff/pending`.
+
+## After release 1.0
+
+Commits `e2a8284` and `1cdbc1b` make M1 equal to A0 and let the exceptions audit find the bounds' path (runs/b0_third.rst), and commit `5b858db` holds the untouched nets during the B0 reroute as exact copies of their wires (runs/b0_held_copies.rst).
+A clean run of `make signoff`, begun in a fresh clone of `da4deea` and finished on the same build at `02dfb1e` after a session stop, rebuilt the release's A0 block with the same 46 swaps and the same figures and made B0 on it with these fixes (runs/rebuild_da4deea.rst, runs/b0_fourth.rst).
+B0 then had no router marker and no DRC marker, kept M1 equal to A0, and passed the exceptions check.
+Once the two routing rows were removed from `signoff/pending` (commit `c9f6775`), the B0 sign-off on the same build gave SIGNOFF OPEN, open only on equivalence (seven undecided bits of a population count) and on the power and drop checks that stop on the locked limits.
+B0 is therefore not signed off either, and no `make signoff` of the present commit has yet run from a clean checkout to its end.
 
 The RTL is frozen (see the plan, RTL freeze), so a later RTL change needs a reason from a report, a review or a failing test.
 
@@ -63,22 +69,22 @@ The RTL is frozen (see the plan, RTL freeze), so a later RTL change needs a reas
 
 B0 is judged by `signoff/hru_b0.toml` against the same limits, with its own bench and a frozen comparison with the routed A0 block.
 The release column comes from the release run.
-The later column comes from the B0 scripts and constraints of commit `1cdbc1b`, run by `make signoff-b0` on the same A0 block (runs/b0_third.rst).
+The later column comes from the B0 scripts of commit `5b858db` and the pending list of commit `c9f6775`, run by `make signoff-b0` on the rebuilt A0 block, which equals the release's (runs/b0_fourth.rst).
 
-| target | specification | release 1.0 (`2583a2b`) | later (`1cdbc1b`) | from |
+| target | specification | release 1.0 (`2583a2b`) | later (`c9f6775`) | from |
 |---|---|---|---|---|
 | gates per change | at most 30 spare gates | 16 for the held outputs, 14 for the suppress bit | 16 and 14 | `make check-eco-gates` |
-| cells | none added, removed, resized or moved | none; 75 nets rerouted | the frozen check passed | `signoff run`, checks frozen and goals |
-| layers through M1 | equal to A0 by layer XOR | M1 differs by 0.0153 um2 in 78 pieces at pin ends | equal on every layer through M1 | `make layer-xor` |
-| spare cells left | at least 1.5% of instances | 1.76% (1,154 spares) | 1.76% | `make spare-report` |
+| cells | none added, removed, resized or moved | none; 75 nets rerouted | none; 75 nets rerouted by the frozen check's count, 0 held wires changed | `signoff run`, checks frozen and goals |
+| layers through M1 | equal to A0 by layer XOR | M1 differs by 0.0153 um2 in 78 pieces at pin ends | equal on all 19 layers through M1; 45.8 um2 differs above | `make layer-xor` |
+| spare cells left | at least 1.5% of instances | 1.76% (1,154 spares) | 1.76% (1,154 spares) | `make spare-report` |
 | core clock and hold | as A0 | +3.1 ps setup at SS, +1.9 ps hold at FF | +3.1 ps and +1.9 ps | check slack |
-| workload and latency | as A0 | 1000, 4000 and 1000 a kilocycle, latency 5 cycles | same bench | check goals (B0 bench) |
+| workload and latency | as A0 | 1000, 4000 and 1000 a kilocycle, latency 5 cycles | the same | check goals (B0 bench) |
 | crossings and port buffers | as A0, with `reg_wdata[2]` read on `clk` | pass | pass | checks crossings and electrical |
-| exceptions | each matches a path and has its reason | the two `reg_wdata[2]` bounds match no path | the `func` audit matched the bound; the `shift` audit did not finish | check exceptions |
-| routing and DRC | no router marker, no DRC beyond a stock block's | 50 router markers, each between a rerouted net and a held one; 1 M3 corner-to-corner spacing in the DRC deck at one of them | the same 50 and 1 (now in `signoff/pending`) | checks routing and drc |
-| equivalence | the layout against the B0 RTL synthesised afresh | 7 bits of a population count undecided (pending); the rtl check passes | same | checks equiv and rtl |
-| static IR drop | 3% per rail | 2.36% on VDD, 1.68% on VSS | not finished | `make ir-drop` on the B0 block |
-| verdict | SIGNOFF PASS | SIGNOFF FAIL | no verdict: the run was cut off after routing and drc had failed | `signoff run signoff/hru_b0.toml` |
+| exceptions | each matches a path and has its reason | the two `reg_wdata[2]` bounds match no path | pass | check exceptions |
+| routing and DRC | no router marker, no DRC beyond a stock block's | 50 router markers, each between a rerouted net and a held one; 1 M3 corner-to-corner spacing in the DRC deck at one of them | no router marker; the DRC deck passes | checks routing and drc |
+| equivalence | the layout against the B0 RTL synthesised afresh | 7 bits of a population count undecided (pending); the rtl check passes | the same | checks equiv and rtl |
+| static IR drop | 3% per rail | 2.36% on VDD, 1.68% on VSS | 2.36% and 1.68% | `make ir-drop` on the B0 block |
+| verdict | SIGNOFF PASS | SIGNOFF FAIL | SIGNOFF OPEN: open equiv, power, ir | `signoff run signoff/hru_b0.toml` |
 
 ## Spare cells
 
@@ -91,12 +97,12 @@ The open rows of `signoff/pending`, each with its figure and cause:
 
 - The sign-off's power and drop checks stop on the locked limits: the specification takes each SRAM at its own Liberty power, so `macro_mw` is 0, and the checks refuse a power of zero. This is a fault of the command (rows marked `tool:`), for A0 and B0 alike. The project's own drop check, `make ir-drop`, stands in. It feeds each rail at the bump model of the sign-off configuration, takes each instance's workload power from the file that the sign-off's power step writes before it stops, and uses the same sheet resistances. On the first clean run's block it agreed with the sign-off's own drop check to 0.01% once both used the same resistances and power.
 - B0 equivalence: the seven bits of `u_regs.squash_sum`, a population count that B0 leaves as it is, stay undecided between the A0 structure of the layout and the B0 RTL synthesised afresh, which builds the count another way. Every output and every other register next state is proved, and the sign-off's rtl check compares the seven bits with the B0 RTL in random runs without a difference.
-- B0 routing: 50 router markers on the release B0 block (corner spacing on M2 to M4, end-of-line spacing and keep-out on M3 and M5), each between a net that the B0 changes reroute and a net held as fixed special shapes during that route, and the one DRC marker among them. The held copies were boxes whose ends the router extends by half a width, and they lacked the wires' patches. The copies are now exact, and on the flow's gcd block the reroute then leaves no marker between a rerouted and a held net where it left 11, but one corner spacing within a rerouted net that the router did not report (runs/b0_held_copies.rst). The B0 block has not been rerouted with the exact copies yet.
 
 Also open:
 
-- The release commit's B0 scripts change M1 at 78 pin ends, and its B0 constraints fail the exception audit, so `make signoff` of that commit fails the layer XOR and B0's exceptions check. The later commits mend both on the release's A0 block, but no clean `make signoff` has run to its end since. A clean run of commit `da4deea` rebuilt the release's A0 block to the ECO stage and was cut off there, before either sign-off (runs/rebuild_da4deea.rst). By its stage times a whole `make signoff` takes about 7 hours on the present machine.
+- A clean `make signoff` of the present commit, run to its end in one piece. The release commit's B0 scripts change M1 at 78 pin ends, hold the untouched nets with extended ends and fail the exception audit, so its `make signoff` fails B0's layer XOR, routing, drc and exceptions checks. The later commits mend all four, as the run of runs/b0_fourth.rst shows, but that run was split by a session stop between its A0 and B0 halves, and its reroute probe failed to build under `make -j` (fixed in `2aa7ee1` and run again on its own). By its stage times a whole `make signoff` takes about 7 hours on the present machine.
 - CI time. The CI flow step took 2,304 s at eight threads on commit `f19b1a2`, against an aim of 20 minutes for the whole of CI, and the global placement stage alone took 2,450 s in a later run of commit `da4deea`. It runs mostly on one thread, and by a trial that stopped its routability passes at a congestion of 1.20 (runs/place_rc_target.rst), about 1,900 s of it lies outside the placer's iterations, in its two timing-driven repairs and its congestion estimates. That trial saved 2 minutes, and any change to global placement gives another A0 block to route and close, so none was made.
+- The B0 reroute can leave a marker that its router does not report: on the flow's gcd block, with every fifth net rerouted, it leaves one corner spacing within a rerouted net (runs/b0_held_copies.rst). The B0 block had none in the sign-off's routing check, and only that check and the DRC deck judge it.
 - One mutant survives the bench: in the register front end, a fault that changes an access only if the requester changes the address after the accepting edge and before `reg_ack`, which the handshake forbids (see the interface specification, Register handshake).
 - The squash port's block and slot registers are merged with the select registers by synthesis, so one set of flops drives both the west pins and the SRAM read address.
 - The counters are checked by the bench against the three-cycle window of the specification, not cycle by cycle.
@@ -117,6 +123,7 @@ Also open:
 | `make clock-report` | insertion delay and skew by clock, corner and sink kind, and the distance from each clock gate to its registers |
 | `make b0-sources`, `b0-bench` | the B0 RTL and bench, patched from `eco/` into `build/b0/src`, and the B0 bench's runs |
 | `make b0` | both B0 metal-only changes on the routed A0 block, from spare cells, then the final stage and GDS in the flow variant `b0`; it fails a change of more than 30 gates |
+| `make b0-picture` | a picture of the B0 block with the wires of the nets on the spare cells that the changes use |
 | `make views-b0` | the B0 hand-off views in `build/views_b0`, from the B0 block in the flow variant `b0` |
 | `make reroute-probe` | the B0 reroute procedure on the flow's gcd block, with every fifth signal net rerouted, which fails on any marker between a rerouted and a held net; `make reroute-probe-selftest` must see it fail on copies with extended ends |
 | `make layer-xor`, `spare-report` | the XOR of the A0 and B0 GDS layer by layer, which fails on any difference through M1, and the spare cells of both revisions |
