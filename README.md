@@ -35,6 +35,7 @@ Commits `e2a8284` and `1cdbc1b` make M1 equal to A0 and let the exceptions audit
 A clean run of `make signoff`, begun in a fresh clone of `da4deea` and finished on the same build at `02dfb1e` after a session stop, rebuilt the release's A0 block with the same 46 swaps and the same figures and made B0 on it with these fixes (runs/rebuild_da4deea.rst, runs/b0_fourth.rst).
 B0 then had no router marker and no DRC marker, kept M1 equal to A0, and passed the exceptions check.
 Once the two routing rows were removed from `signoff/pending` (commit `c9f6775`), the B0 sign-off on the same build gave SIGNOFF OPEN, open only on equivalence (seven undecided bits of a population count) and on the power and drop checks that stop on the locked limits.
+`signoff run --release` on the same build failed A0 on power and ir alone and B0 on equiv, power and ir alone.
 B0 is therefore not signed off either, and no `make signoff` of the present commit has yet run from a clean checkout to its end.
 
 The RTL is frozen (see the plan, RTL freeze), so a later RTL change needs a reason from a report, a review or a failing test.
