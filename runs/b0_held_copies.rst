@@ -55,3 +55,8 @@ Not run
 -------
 
 The B0 block has not been rerouted with the exact copies, so the 50 markers of the release B0 block stand open in the pending list until the next ``make signoff``.
+
+Later
+-----
+
+The B0 block was rerouted with the exact copies in runs/b0_fourth.rst: no marker in the sign-off's routing check and none in the DRC deck, and the two pending rows were removed.
