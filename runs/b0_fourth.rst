@@ -124,3 +124,14 @@ Not run
 
 ``make signoff`` of the present commit has not run from a clean checkout to its end: this build's A0 half ran at ``da4deea`` in an earlier session, its B0 half at ``02dfb1e``, the probe's fix and the pending rows came after, and the session stop between the halves makes it two invocations.
 By its stage times a whole ``make signoff`` takes about 7 hours on this machine, longer than a session leaves between its start and its landing.
+
+A clean ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` of commit ``2aa7ee1`` began in a fresh clone with an empty ``build/`` at 19:26 and was stopped at 21:17, at the start of detailed routing, which takes about 3 hours here and could not end before this record landed.
+Up to there it gave the databases of runs/rebuild_da4deea.rst bit for bit:
+
+=================  ==========  ======================
+stage              elapsed s   sha1 of .odb, 20 hex
+=================  ==========  ======================
+``3_5_place_dp``   249         5da1daafcf21137b1c48
+``4_1_cts``        559         af92b684e7b20d0d3f3c
+``5_1_grt``        2524        4833a5e6f90b529efa55
+=================  ==========  ======================
