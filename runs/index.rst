@@ -30,6 +30,7 @@ release_1_0 (B0)   same run, B0 ECO and sign-off        +3.1 (sign-off)    0    
 b0_third           B0 ECO on release_1_0's A0 block     +3.1 (sign-off)    0          +1.9       not run   50       as release_1_0                not finished
 b0_held_copies     B0 reroute on the flow's gcd block   not timed          not timed  not timed  not run   not run  gcd                           not run
 place_rc_target    detailed placement, target 1.20      +77.4              0          not timed  1.19      not run  11,845 (49%)                  not run
+ci_place_modes     resize, placer modes off for CI      0 (flow)           0          not timed  not run   not run  12,014 (50%)                  not run
 rebuild_da4deea    make signoff, cut off after the ECO  not run            not run    not run    0         not run  as release_1_0                not run
 rebuild_da4deea    same build resumed, A0 sign-off      +3.1 (sign-off)    0          +1.9       0         0        as release_1_0                2.37 / 1.69 (own)
 b0_fourth          B0 ECO and sign-off on that block    +3.1 (sign-off)    0          +1.9       not run   0        as release_1_0                2.36 / 1.68 (own)

@@ -102,7 +102,7 @@ The open rows of `signoff/pending`, each with its figure and cause:
 Also open:
 
 - A clean `make signoff` of the present commit, run to its end in one piece. The release commit's B0 scripts change M1 at 78 pin ends, hold the untouched nets with extended ends and fail the exception audit, so its `make signoff` fails B0's layer XOR, routing, drc and exceptions checks. The later commits mend all four, as the run of runs/b0_fourth.rst shows, but that run was split by a session stop between its A0 and B0 halves, and its reroute probe failed to build under `make -j` (fixed in `2aa7ee1` and run again on its own). By its stage times a whole `make signoff` takes about 7 hours on the present machine.
-- CI time. The whole of CI took 55 minutes on commit `00da2b9` (its flow step 3,192 s at eight threads, with an empty HOME, on the present machine), against an aim of 20 minutes, and the global placement stage alone took 2,450 s in the clean run of commit `da4deea`. It runs mostly on one thread, and by a trial that stopped its routability passes at a congestion of 1.20 (runs/place_rc_target.rst), about 1,900 s of it lies outside the placer's iterations, in its two timing-driven repairs and its congestion estimates. That trial saved 2 minutes, and any change to global placement gives another A0 block to route and close, so none was made.
+- CI time. The whole of CI took 55 minutes on commit `00da2b9` (its flow step 3,192 s at eight threads, with an empty HOME, on the present machine), against an aim of 20 minutes, and the global placement stage alone took 2,450 s in the clean run of commit `da4deea`. It runs mostly on one thread, and by a trial that stopped its routability passes at a congestion of 1.20 (runs/place_rc_target.rst), about 1,900 s of it lies outside the placer's iterations, in its two timing-driven repairs and its congestion estimates. That trial saved 2 minutes, and any change to global placement gives another A0 block to route and close, so none was made. Two later trials (runs/ci_place_modes.rst) placed for CI with the placer's timing-driven and routability-driven modes off, and with the routability mode alone off: the first placed in 43 s but left its resize stage 3,034 s, 260 s more for the two stages than the committed settings; the second took as long as the committed settings. The time is in `repair_design`, inside the timing-driven passes or after them, and neither change was made.
 - The B0 reroute can leave a marker that its router does not report: on the flow's gcd block, with every fifth net rerouted, it leaves one corner spacing within a rerouted net (runs/b0_held_copies.rst). The B0 block had none in the sign-off's routing check, and only that check and the DRC deck judge it.
 - One mutant survives the bench: in the register front end, a fault that changes an access only if the requester changes the address after the accepting edge and before `reg_ack`, which the handshake forbids (see the interface specification, Register handshake).
 - The squash port's block and slot registers are merged with the select registers by synthesis, so one set of flops drives both the west pins and the SRAM read address.
