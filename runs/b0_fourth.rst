@@ -126,12 +126,13 @@ Not run
 By its stage times a whole ``make signoff`` takes about 7 hours on this machine, longer than a session leaves between its start and its landing.
 
 A clean ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` of commit ``2aa7ee1`` began in a fresh clone with an empty ``build/`` at 19:26 and was stopped at 21:17, at the start of detailed routing, which takes about 3 hours here and could not end before this record landed.
-Up to there it gave the databases of runs/rebuild_da4deea.rst bit for bit:
+Up to the clock tree it gave the databases of runs/rebuild_da4deea.rst bit for bit.
+The global route stage's log equals that run's but for its run times, while its database differs (an earlier form of this record gave that run's time and checksum in this row by mistake):
 
 =================  ==========  ======================
 stage              elapsed s   sha1 of .odb, 20 hex
 =================  ==========  ======================
 ``3_5_place_dp``   249         5da1daafcf21137b1c48
 ``4_1_cts``        559         af92b684e7b20d0d3f3c
-``5_1_grt``        2524        4833a5e6f90b529efa55
+``5_1_grt``        2341        ce5dc7675bb7d98a9998
 =================  ==========  ======================
