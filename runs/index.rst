@@ -34,4 +34,6 @@ ci_place_modes     resize, placer modes off for CI      0 (flow)           0    
 rebuild_da4deea    make signoff, cut off after the ECO  not run            not run    not run    0         not run  as release_1_0                not run
 rebuild_da4deea    same build resumed, A0 sign-off      +3.1 (sign-off)    0          +1.9       0         0        as release_1_0                2.37 / 1.69 (own)
 b0_fourth          B0 ECO and sign-off on that block    +3.1 (sign-off)    0          +1.9       not run   0        as release_1_0                2.36 / 1.68 (own)
+release_1_1        make signoff, clean checkout, A0     +3.1 (sign-off)    0          +1.9       0         0        as release_1_0                2.37 / 1.69 (own)
+release_1_1 (B0)   same run, B0 ECO and sign-off        +3.1 (sign-off)    0          +1.9       not run   0        as release_1_0                2.36 / 1.68 (own)
 =================  ===================================  =================  =========  =========  ========  =======  ============================  =============
