@@ -136,3 +136,8 @@ stage              elapsed s   sha1 of .odb, 20 hex
 ``4_1_cts``        559         af92b684e7b20d0d3f3c
 ``5_1_grt``        2341        ce5dc7675bb7d98a9998
 =================  ==========  ======================
+
+Later
+-----
+
+The clean run of ``2aa7ee1`` survived its stop and was taken up again at detailed routing, at commit ``5a8cf0e``, and ran to its end: runs/release_1_1.rst.
