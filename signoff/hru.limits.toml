@@ -9,12 +9,10 @@ cells = 96000
 [limits]
 ir_drop_pct = 3
 
-# Static drop
-# The drop check takes each SRAM's own Liberty power, about 5 mW on the
-# workload, and adds macro_mw on top. The specification takes 1.5 mW per SRAM
-# in all, which is below the Liberty figure, so nothing is added.
-[power]
-macro_mw.fakeregfile_128x64 = 0.0
+# Static drop: 3% per rail, taking 1.5 mW per SRAM. The power and drop
+# checks take each SRAM at its own Liberty power on the workload (about
+# 5 mW), which is above 1.5 mW, and add no macro_mw: a drop within the
+# limit at that power is within it at 1.5 mW.
 
 # signals on M1 to M7, power on M8 and M9
 [routing]
