@@ -29,10 +29,7 @@ include flow/views.mk
 # B0 respin: patches, metal-only ECO and its views
 include $(wildcard eco/*.mk)
 
-# Static drop, standing in for the sign-off's drop check
-include scripts/ir_drop.mk
-
-.PHONY: synth floorplan place cts route finish eco-timing place-report final-picture clock-report signoff signoff-a0 signoff-b0 own-checks \
+.PHONY: synth floorplan place cts route finish eco-timing place-report final-picture path-picture drop-maps pictures clock-report signoff signoff-a0 signoff-b0 own-checks \
 	xcheck xcheck-selftest check-vt-mix check-vt-mix-selftest check-spares check-spares-selftest \
 	check-utilization check-utilization-selftest scan-shift scan-shift-selftest flow-checks ci check-floorplan check-floorplan-selftest clean-place clean-flow
 
@@ -77,6 +74,29 @@ place-report:
 # Picture of the routed block
 final-picture:
 	QT_QPA_PLATFORM=offscreen $(orfs) run RUN_SCRIPT=$(CURDIR)/flow/final_picture.tcl RUN_LOG_NAME_STEM=6_picture
+
+# Worst select-loop path at SS on the final block, on the sign-off's extraction
+path-picture:
+	QT_QPA_PLATFORM=offscreen $(orfs) run RUN_SCRIPT=$(CURDIR)/flow/path_picture.tcl RUN_LOG_NAME_STEM=6_path_picture \
+		PATH_SPEF=$(CURDIR)/build/signoff/hru/parasitics/SS.spef
+
+# Drop maps of both rails from the sign-off's terminal voltages
+drop_maps := build/drop_maps
+drop-maps:
+	$(PYTHON) scripts/drop_map.py build/signoff/hru/ir $(drop_maps)/a0 --odb $(final)/6_final.odb --label A0
+	$(PYTHON) scripts/drop_map.py build/signoff/hru_b0/ir $(drop_maps)/b0 --odb $(b0_results)/6_final.odb --label B0
+
+# Every picture of both blocks after make signoff, the layouts cut to 64 colours for the records
+pictures := build/pictures
+pictures: final-picture path-picture drop-maps b0-picture
+	mkdir -p $(pictures)
+	for picture in hru_routed hru_grid hru_select_path hru_b0_changes; do \
+		magick $(work_home)/$$picture.png -colors 64 PNG8:$(pictures)/$$picture.png || exit 1; \
+	done
+	cp $(drop_maps)/a0/VDD_drop.png $(pictures)/a0_vdd_drop.png
+	cp $(drop_maps)/a0/VSS_drop.png $(pictures)/a0_vss_drop.png
+	cp $(drop_maps)/b0/VDD_drop.png $(pictures)/b0_vdd_drop.png
+	cp $(drop_maps)/b0/VSS_drop.png $(pictures)/b0_vss_drop.png
 
 # Insertion delay, skew and clock gate placement after the clock tree
 clock-report:
@@ -181,11 +201,9 @@ signoff-a0:
 	@status=0; \
 	$(MAKE) own-checks || status=1; \
 	signoff run signoff/hru.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) ir-drop ir-drop-selftest || status=1; \
 	exit $$status
 
 # B0 on the final A0 block: patched sources, both ECOs, views, own checks, sign-off
-# The drop check reads the power that the sign-off's power step writes.
 signoff-b0:
 	$(MAKE) b0-synth
 	$(MAKE) b0
@@ -193,7 +211,6 @@ signoff-b0:
 	@status=0; \
 	$(MAKE) check-eco-gates-selftest reroute-probe-selftest layer-xor layer-xor-selftest spare-report spare-report-selftest || status=1; \
 	signoff run signoff/hru_b0.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) ir-drop IR_ODB=$(b0_results)/6_final.odb IR_POWER=build/signoff/hru_b0/power/instances.tsv IR_OUT=build/ir_b0 || status=1; \
 	exit $$status
 
 ci:

@@ -174,7 +174,10 @@ Power grid review
 -----------------
 
 The grid derived from the drop budget was reviewed by reading and hand calculation against the requirements, the plan (Floorplan, Estimates and margins, Power grid) and the integration notes (Supply), with the straps, vias and free tracks read from the database of grid 6 in the run record *Power grid from a drop budget*, the drop check's voltage and current files of that grid, and the wiring of the first clean run.
-The strap widths and spacings (0.216 um on the SRAM M5, and 1.6 um straps 1.0 um apart on M8 and M9) and the cut spacing and enclosure of the new arrays meet the LEF and the DRC deck as far as they were worked through by hand, and every bump feed point lies on a strap of its own rail, but no flow run, routed block or DRC run with the new grid was available, so every row below is a calculation and none is a result of the routed block.
+The strap widths and spacings (0.216 um on the SRAM M5, and 1.6 um straps 1.0 um apart on M8 and M9) and the cut spacing and enclosure of the new arrays meet the LEF and the DRC deck as far as they were worked through by hand, and every bump feed point lies on a strap of its own rail.
+No flow run, routed block or DRC run with the new grid was available at the review, so every failing case below is a calculation.
+The grid was later routed in runs/closure_grid.rst and released in runs/release_1_0.rst and runs/release_1_1.rst, and the sign-off's drop check judged the release 1.1 blocks of both revisions in runs/power_ir_1_1.rst.
+The last column gives what those runs show for each finding, and what none of them shows.
 
 .. list-table::
    :header-rows: 1
@@ -188,45 +191,45 @@ The strap widths and spacings (0.216 um on the SRAM M5, and 1.6 um straps 1.0 um
    * - G1
      - The plan's routing headroom rests on block averages of the old grid's global routing and on drawn metal. Counted as tracks lost to the 72 nm space that wide metal needs, the core straps take 16 to 18% of the M5 tracks and 14 to 17% of M6, not 14 and 12%. M4 is not counted, yet every M2 to M5 stack leaves a 0.104 by 0.024 um M4 pad on its rail, so 990 of the 2,970 M4 tracks in the core now meet a pad every 2.7 um instead of every 10.8 um. In 10.8 um tiles over the middle of the west half (x = 10.8 to 97.2 um, y = 10.8 to 129.6 um), the first clean run's wires filled 58% of the M4 and 51% of the M3 track length on average, and 74% and 64% at the 90th percentile. In that run, 14,351 of the 64,305 nets have a wire on M3 to M7 on or within spacing of a new supply shape (17.7 mm on M3, 34.5 mm on M4, 16.7 mm on M5, 9.8 mm on M6 and 8.0 mm on M7), and 7,604 of them belong to the age matrix and the entry table. All of them must be routed again, around the select loop that already misses setup at SS by 6.4 ps. The SRAM straps cost little, because M5 and M7 carried only 3% and 2% of their track length over the SRAMs.
      - serious
-     - Open. Take the grid through placement and routing before its drop figures count as the flow's, and compare global-route usage over the matrix guide and setup on the select loop with the first clean run. If either is worse, keep the core M5 at 5.4 um over the matrix guide, use 2.7 um only in the east half where the SRAM clock buffers lie, and judge the drop again. Give the track shares in the plan as blocked tracks, M4 included.
-     - none yet. A full flow run with the grid would show it in the global-route usage by layer, the detailed router's violation count and ``signoff run`` checks routing and slack.
+     - Partly closed. Take the grid through placement and routing before its drop figures count as the flow's, and compare global-route usage over the matrix guide and setup on the select loop with the first clean run. If either is worse, keep the core M5 at 5.4 um over the matrix guide, use 2.7 um only in the east half where the SRAM clock buffers lie, and judge the drop again. Give the track shares in the plan as blocked tracks, M4 included. The grid is routed and the plan gives the blocked tracks, but the usage over the matrix guide has not been compared, and the core M5 at 5.4 um over the guide has not been tried.
+     - runs/closure_grid.rst routed the grid with no global-route overflow and no detailed-route violation after the last pass (45,340 after the first, against 35,898 in the first clean run). Global-route usage rose on every layer, M4 from 46.4 to 48.4% and M5 from 36.2 to 45.4%, but the record gives it for the whole block only, and the repair buffers of the heavier estimate added 6% of demand there, so the grid's own share over the guide cannot be read from it. The select loop missed setup there by 2.9 ps at sign-off (6.4 ps in the first clean run) and met it by 3.1 ps after the ECO stage of runs/release_1_0.rst and runs/release_1_1.rst, whose A0 blocks have no router or DRC marker.
    * - G2
      - The adopted figure (2.37% on ``VDD``) comes from the first clean run's cells, pins, clock tree and hold buffers with only the grid replaced. The worst logic cells of grid 6 are hold and clock buffers in the east channel of each SRAM row (``hold17500`` at 15.5 mV on ``VDD``, ``sram_clkbuf_5`` at 11.7 mV on ``VSS``), 1.1 mV under the worst SRAM. A new run moves the east pins, the placement, the tree and the hold repair, and the margin left to the plan's own aim of 2.5% is 0.9 mV (4.4 mV to the specification's 3%).
      - minor
-     - Open. Count the grid as met only on the drop check of a block routed with it, and use the 2.5% aim as the gate for that run.
-     - none yet. ``signoff run`` check ir on the next whole run.
+     - Closed. Count the grid as met only on the drop check of a block routed with it, and use the 2.5% aim as the gate for that run.
+     - runs/power_ir_1_1.rst: the sign-off's ``ir`` check on the release 1.1 A0 block gives 2.370% (16.6 mV) on ``VDD`` at the SRAM ``gen_snapshot[5]`` of the south row, 0.9 mV under the aim, and 1.689% (11.8 mV) on ``VSS`` at ``sram_clkbuf_5``, on 90.70 mW. The B0 block gives 2.369% and 1.684% at the same places. The worst ``VDD`` point is still an SRAM and not a hold or clock buffer.
    * - G3
      - The plan says each SRAM's M5 straps carry the current at most 5 um to an M6 pair and sizes them for about 1.5 mV. With an offset of 1.2 um and a pitch of 10.8 um, the ``VDD`` M6 straps lie 1.6, 12.4 and 23.2 um above the SRAM's lower edge, and the fourth pair falls on the upper edge, where only its ``VSS`` strap is kept. The upper 10.4 um of every SRAM is therefore fed on ``VDD`` from below only, and the check's own M5 currents in ``gen_snapshot[5]`` put 2.1 to 2.8 mV on that run. The voltage file gives each SRAM one figure near its centre (y = 19.104 um in the south row), and that figure is the reported worst (16.57 mV), so the SRAM's upper M4 pins, 0.2 to 0.5 mV lower by the same currents, were not what was judged.
      - minor
      - Open. Put the SRAM grid's M6 pairs on the core's M6 levels, every 5.4 um. The rows lie 2.7 um (south) and 1.74 um (north) above a core level, so this takes one SRAM grid for each row. No M5 run then exceeds about 4.5 um, the M5 to M6 crossings double, and the east pins lose no track that the core's M6 in the channels does not take already (G4).
-     - none yet. The drop check of grid 6 with the aligned M6 on the same database, then of the routed block.
+     - none. No run has tried the aligned M6, and every routed block keeps three M6 pairs per SRAM. The sign-off's check of the release 1.1 block still gives the SRAM one figure near its centre (``gen_snapshot[5]`` at y = 19.104 um, runs/power_ir_1_1.rst), so the upper pins are still not judged.
    * - G4
      - The plan and the grid script say the 384 east pins of each SRAM row need all but about 34 of the row's 420 M6 tracks. The row is 33.6 um tall and holds 523 M6 tracks at 64 nm inside the span that pin placement uses. Pin placement sets aside every track within one pitch of any M6 strap in the block, and the core's M6 pairs every 5.4 um, which run through the channels and west of the rows, take 75 of those tracks in the south row, against 41 for the SRAMs' own three pairs. Grid 6 leaves 407 tracks free in the south row and 421 in the north row, so 23 and 37 are spare.
      - minor
-     - The count is corrected in the plan and the grid script. Putting the SRAM M6 on the core's levels (G3), which would free 448 and 449 tracks, is open.
-     - none yet. Pin placement in the next flow run, which stops with FLW-0910 when the free tracks run short.
+     - Closed for the count, which is corrected in the plan and the grid script. Putting the SRAM M6 on the core's levels (G3), which would free 448 and 449 tracks, is open.
+     - Pin placement passed with grid 6 in runs/closure_grid.rst, at commit ``ecad0a1``, and in every run since, where the SRAM M6 every 2.16 um had stopped it with FLW-0910 (runs/grid_budget.rst). No record gives the free or spare track counts.
    * - G5
      - The plan says no rail runs more than 1.35 um from a via stack. The SRAM grid's 1.08 um halo removes the core M5 straps that fall in it, so the channel from x = 155.2 to 163.3 um keeps only its pairs at 158.8 and 161.5 um, and its cells from the halo edge at 156.2 um run up to 2.7 um to a stack. The channel from 103.4 to 111.5 um loses its east ``VDD`` strap in the same way. The worst logic cells of grid 6 lie in the first of these strips (``hold17500`` at x = 156.5 um), but only 0.2 mV under the cells beside the strap (``clkbuf_leaf_678_clk_regs`` at 158.5 um), so their drop comes from the path above the rails (G6).
      - note
-     - The plan now gives up to 2.7 um at the halo edges. No strap was added.
-     - none yet. The drop check of the routed block, worst points by location.
+     - Closed. The plan now gives up to 2.7 um at the halo edges. No strap was added.
+     - runs/power_ir_1_1.rst: on the release 1.1 A0 block the worst ``VSS`` point is ``sram_clkbuf_5`` at x = 156.816 um, between the halo edge and the pair at 158.8 um, at 1.689%, and the worst ``VDD`` point is an SRAM. The record gives only the worst point of each rail, so the share of the rails in that drop is not shown.
    * - G6
      - The budget gives 9 mV to the path from the bump pads through the M8 and M9 mesh to the SRAM corners, and 7 mV to the straps, stacks and SRAM pins below the mesh, on a hand figure of 0.35 ohm for 20 mA. Grid 6's voltage file shows the split the other way round. The median ``VDD`` drop of the cells in 10.8 um tiles is 2.4 mV in the tile of the bump at x = 166.76 um, y = 44.64 um, and 13.8 to 14.8 mV in the four tiles of the south-east corner, so the path from the bumps to the corner takes about 12 mV, while the worst SRAM is only 1.1 mV under the hold buffers beside it. A bump that feeds a half plane of 1.35 ohm/sq from the edge of its 16 um pad (8 um) out to 25 um gives (1.35 / pi) ln(25 / 8) = 0.49 ohm, or 9.8 mV at 20 mA, nearer the measurement than 0.35 ohm.
      - minor
-     - The plan's budget now gives 12 mV to the mesh, with the half-plane figure and the voltage map. Any further change is sized against that term.
-     - none yet. The drop check's voltage file of the routed block, read by tile.
+     - Partly closed. The plan's budget now gives 12 mV to the mesh, with the half-plane figure and the voltage map. Any further change is sized against that term. The reading of the routed block by tile is open.
+     - none yet. No record reads the routed block's voltage file by tile. The drop maps in the run records are pictures, so the split between the mesh and the straps is known only from grid 6 on the first clean run's block.
    * - G7
      - The plan says M8 and M9 take as much metal as the rules allow, and that a ``VDD`` and ``VSS`` strap must stay 2.6 um apart on centres where a bump's pad lands. Neither the LEF, the DRC deck nor the bump model sets 2.6 um. It is the 1.6 um strap plus the 1.0 um wide-metal space, and it keeps the first grid's strap positions, so the feed points still land on straps. M8 allows 2.0 um, and a 2.0 um pair at 1.0 um spacing every 6.0 um covers 67% of the layer against 59% now.
      - note
-     - The plan and the grid script now give the feed points as the reason. The straps stay 1.6 um.
-     - none yet. The drop check if the straps change.
+     - Closed. The plan and the grid script now give the feed points as the reason. The straps stay 1.6 um.
+     - nothing to run. The straps stayed 1.6 um in runs/closure_grid.rst and in every run since.
    * - G8
      - The integration notes (Supply) still give the level above the first grid: eight straps per rail at a 21.6 um pitch, their left edges, and a bump on every second strap. Grid 6 has 30 ``VDD`` straps (centres 10.16 to 166.76 um) and 31 ``VSS`` straps (7.56 to 169.56 um) at 5.4 um, with a bump on every eighth. The sign-off configuration's bump comment calls 43.2 um the multiple of the 5.4 um pitch nearest 50 um (48.6 um is nearer) and says a 16 um pad lands on one strap, where it now spans three straps of each rail and the model feeds one. The grid script's comment gives each SRAM about 9 mA and 16 times the logic's current density, where the plan gives 7.1 mA and 12 times, and the workload's SRAM power is 4.98 mW (7.1 mA).
      - minor
-     - The bump comment and the grid script's comments are corrected, and the bump comment says that one fed strap is the pessimistic case. The Supply section of the integration notes is open.
-     - none yet. The abstract from ``make views`` lists the M9 pins to compare with the Supply section.
+     - Partly closed. The bump comment and the grid script's comments are corrected, and the bump comment says that one fed strap is the pessimistic case. The Supply section of the integration notes now gives the 30 ``VDD`` and 31 ``VSS`` straps of grid 6 at 5.4 um and the bumps on every eighth strap. Its comparison with the abstract is open.
+     - none yet. No record compares the M9 pins of the abstract from ``make views`` with the Supply section.
    * - G9
      - The denser core straps multiply the cuts that are narrower than their strap (V4 on the 0.12 um M5, V6 on the 0.544 um M7, V7 on the 1.6 um M8). The first clean run's DRC listed them as stock classes (4,037 V4.M5.AUX.2, 210 V6.M7.AUX.2, 2,400 V7.M8.AUX.2). Grid 6 has 26,994 core M2 to M5 stacks, 1,054 M6 to M7 arrays and 1,257 M7 to M8 arrays, against 7,440, 208 and 208 in the first clean run, so these counts will grow several times while no new class is expected. The SRAM's M4 to M5 cuts are now as wide as the 0.216 um strap and meet V4.M5.AUX.2.
      - note
-     - Open. No change to the grid. Expect the larger counts when the DRC of the routed block is compared with a stock block's classes.
-     - none yet. ``signoff run`` check drc on the next whole run.
+     - Partly closed. No change to the grid. Expect the larger counts when the DRC of the routed block is compared with a stock block's classes. No new class has appeared, and the counts themselves are not recorded.
+     - The drc check of the A0 block passes in runs/closure_grid.rst, runs/release_1_0.rst and runs/release_1_1.rst, and that of the B0 block in runs/release_1_1.rst, with no marker beyond the classes that stock blocks break too, so the new arrays bring no new class. No record gives the counts of V4.M5.AUX.2, V6.M7.AUX.2 and V7.M8.AUX.2, so their growth is not shown.

@@ -80,11 +80,21 @@ VDD   37.16, 80.36, 123.56, 166.76  44.64, 102.24             8
 VSS   12.96, 56.16, 99.36, 142.56   15.84, 73.44, 131.04      12
 ====  ============================  ========================  =====
 
-The block's own static drop is budgeted at 3% of the supply per rail, with this bump model, on the power of the workload run at the typical corner and 1.111 ns.
-The SRAMs are counted at their own Liberty power on that workload, about 5 mW each, with nothing added.
+The block's own static drop is limited to 3% of the 0.7 V supply on each rail, with this bump model, on the power of the workload run at the typical corner and 1.111 ns.
+It is judged by the sign-off's drop check (``ir``), which takes each SRAM at its own Liberty power on that workload, about 5 mW each and 59.7 mW for the twelve, and adds nothing to it.
+The specification counts 1.5 mW for each SRAM, so a drop within 3% at the Liberty power is within it at 1.5 mW too.
+The grid was sized for this limit from a drop budget in the implementation plan (Power grid).
+On the release 1.1 blocks the check gave the following (runs/power_ir_1_1.rst):
+
+========  ==============  ================  ================
+revision  workload power  ``VDD``           ``VSS``
+========  ==============  ================  ================
+A0        90.70 mW        2.37% (16.6 mV)   1.69% (11.8 mV)
+B0        90.65 mW        2.37% (16.6 mV)   1.68% (11.8 mV)
+========  ==============  ================  ================
+
+In both revisions the worst ``VDD`` point is an SRAM of the south row and the worst ``VSS`` point an SRAM clock buffer of the north row.
 The drop in the grid above the block adds to the block's own drop and must be budgeted by the level above.
-The first whole sign-off, on the first grid and with 1.5 mW added to each SRAM, measured 13.5% on ``VDD`` and 7.6% on ``VSS`` in the east half.
-The present grid was sized from a drop budget in the implementation plan, and gave 2.37% and 1.68% on that block with its grid replaced.
 
 Test
 ----

@@ -173,15 +173,17 @@ Power grid
 
 The grid is sized from a budget for the static drop, which the specification limits to 3% of the 0.7 V supply (21 mV) on each rail.
 The grid aims at 2.5% (17.5 mV), so that the routed block keeps some margin over the grid experiments it was sized on.
-The drop is judged on the power of the testbench's workload run, with ``clk`` at 1.111 ns, at the typical corner, with each SRAM at its own Liberty power.
+The drop is judged by the sign-off's drop check (``ir``), on the power of the testbench's workload run with ``clk`` at 1.111 ns at the typical corner.
+The check takes each SRAM at its own Liberty power on that run, about 5 mW, and adds nothing to it.
+That is above the specification's 1.5 mW per SRAM, so a drop within 3% at the Liberty power is within it at 1.5 mW too.
 The supply is fed at a model of the chip's flip-chip bumps, not over every strap.
 Each rail has a bump every 43.2 um across and every 57.6 um along its M9 straps, which is one bump per 2,500 um2, as on a 50 um square array, and each bump's 16 um pad feeds its strap at three points.
 That gives VDD 8 bumps over the block and VSS 12.
 
-The workload draws 90 mW with the SRAMs at their own Liberty power (first clean run), or 128 mA on each rail.
-The twelve SRAMs take 85 mA of it, about 7.1 mA each over 8.36 x 33.6 um, while the logic takes 43 mA over the rest of the core, about 2 uA per um2.
+The sign-off's power check gives 90.7 mW on the workload for the released block, or about 130 mA on each rail (runs/power_ir_1_1.rst).
+The twelve SRAMs take 59.7 mW (85 mA) of it, about 7.1 mA each over 8.36 x 33.6 um, while the logic takes 44 mA over the rest of the core, about 2 uA per um2.
 So the current is 12 times denser over an SRAM than over the logic, and six SRAMs (43 mA) sit in each east corner, 20 to 35 um beyond the nearest row of VDD bumps.
-The first routed blocks dropped 13.5% on VDD with 1.5 mW added to each SRAM, and the average drop over the block was already 2.9%, so the whole grid was too weak and not only the SRAM corners.
+The first clean run dropped 13.5% on VDD with 1.5 mW added to each SRAM, and its average drop over the block was already 2.9%, so the whole grid was too weak and not only the SRAM corners (runs/clean_first.rst).
 
 The budget splits the 17.5 mV as follows:
 
@@ -200,7 +202,7 @@ Each rail gets a 1.6 um strap every 5.4 um on both layers, 1 um from the other r
 Straps of 2.0 um would be allowed, and would add 13% of metal, but they would move the straps off the feed points.
 That is 30% of each layer for each rail, or 1.35 ohm/sq for current in either direction, where the first grid had 5.4 ohm/sq on M9 and 2.7 on M8.
 A bump that feeds a half plane of 1.35 ohm/sq from the edge of its pad (8 um) out to a corner 25 um away gives (1.35 / pi) ln(25 / 8), about 0.5 ohm, or 10 mV for the 20 mA that each of the nearest bumps feeds into its SRAM row.
-The drop map of the adopted grid agrees: the cells under a bump drop about 2.4 mV, and those in the south-east corner 14 to 15 mV.
+The voltage file of the adopted grid in runs/grid_budget.rst agrees, read by tile in the design review (Power grid review, G6): the cells under a bump drop about 2.4 mV, and those in the south-east corner 14 to 15 mV.
 
 Each SRAM has its own macro grid over its full area, joined to the M4 supply stripes below and the M8 straps above.
 M5 and M7 take a pair every 2.16 um, but M6 only three pairs, because the 384 east pins in front of each SRAM row need 384 of its 523 M6 tracks to reach the logic over the SRAMs, and the core's M6 in the channels already takes 75.
@@ -229,6 +231,8 @@ and SRAM M5 0.216 um wide (the grid of the flow)                                
 The first row added 1.5 mW to each SRAM's power, as the limits then asked.
 M7 every 5.4 um gained little, because the worst points were the clock buffers between the north SRAMs, fed through their rails, and denser M5 served them.
 With M6 thinned over the SRAMs, the worst point moved back to an SRAM of the south row.
+
+On the routed block of release 1.1, with this grid, the sign-off's drop check gives 2.37% on VDD, at the same SRAM (``gen_snapshot[5]``), and 1.69% on VSS, within the aim of 2.5% (runs/power_ir_1_1.rst).
 
 Clock tree and scan
 -------------------

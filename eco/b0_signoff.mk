@@ -52,9 +52,26 @@ spare-report-selftest:
 		tail -n 3 $(spare_report_dir)/planted.txt; echo "spare_report.py failed for another reason"; exit 1; \
 	fi
 
-# Synthesise the B0 RTL with the A0 script, for the equivalence check
+# Synthesise the B0 RTL with the A0 script, then keep A0's cones where B0 leaves the RTL alone
+# The fresh synthesis can build an unchanged cone another way, which the
+# equivalence check with the A0 layout cannot decide (the population count in
+# u_regs, for one).
 b0_rtl_files = $(abspath $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(B0_SRC)/design.json))
+b0_synth_dir := $(work_home)/results/asap7/hru/b0_synth
+b0_liberty := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*)) \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+b0_yosys = yosys -q -p 'read_liberty -lib $(b0_liberty); $(1)'
 
 b0-synth: b0-sources
 	@test -n '$(b0_rtl_files)' || { echo "$(B0_SRC)/design.json lists no RTL files"; exit 1; }
 	$(orfs) FLOW_VARIANT=b0_synth VERILOG_FILES='$(b0_rtl_files)' synth
+	$(call b0_yosys,read_rtlil $(results)/1_1_yosys_canonicalize.rtlil; write_json $(b0_synth_dir)/a0_rtl.json)
+	$(call b0_yosys,read_rtlil $(b0_synth_dir)/1_1_yosys_canonicalize.rtlil; write_json $(b0_synth_dir)/b0_rtl.json)
+	$(call b0_yosys,read_verilog $(results)/1_2_yosys.v; hierarchy -top hru; write_json $(b0_synth_dir)/a0_netlist.json)
+	$(call b0_yosys,read_verilog $(b0_synth_dir)/1_2_yosys.v; hierarchy -top hru; write_json $(b0_synth_dir)/b0_netlist.json)
+	$(PYTHON) eco/b0_incremental.py --a0-rtl $(b0_synth_dir)/a0_rtl.json --b0-rtl $(b0_synth_dir)/b0_rtl.json \
+		--a0-netlist $(b0_synth_dir)/a0_netlist.json --b0-netlist $(b0_synth_dir)/b0_netlist.json \
+		--out $(b0_synth_dir)/1_3_incremental.json --report $(b0_synth_dir)/1_3_incremental.rpt
+	$(call b0_yosys,read_json $(b0_synth_dir)/1_3_incremental.json; hierarchy -check -top hru; check -assert -mapped; \
+		tee -q -o $(b0_synth_dir)/1_3_incremental_stat.txt stat; write_verilog -nohex -nodec $(b0_synth_dir)/1_3_incremental.v)
+	@tail -n 1 $(b0_synth_dir)/1_3_incremental.rpt

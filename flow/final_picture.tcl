@@ -15,7 +15,7 @@ foreach {control visible} {
 } {
   lappend view -display_option [list $control $visible]
 }
-save_image -resolution 0.4 {*}$view $::env(WORK_HOME)/hru_routed.png
+save_image -resolution 0.08 {*}$view $::env(WORK_HOME)/hru_routed.png
 
 # Show the power grid above the signals: the M7 straps and the M8 and M9 mesh
 set view {}
@@ -28,4 +28,4 @@ foreach {control visible} {
 } {
   lappend view -display_option [list $control $visible]
 }
-save_image -resolution 0.4 {*}$view $::env(WORK_HOME)/hru_grid.png
+save_image -resolution 0.08 {*}$view $::env(WORK_HOME)/hru_grid.png

@@ -6,7 +6,7 @@ Up to the clock tree, slack is the flow's own report on estimated wires, setup a
 The routed runs give the sign-off's figures, on its own extraction.
 Overflow is given as the placer's routability congestion until global routing is run.
 DRC counts the markers that the sign-off judges, beyond the classes that stock blocks break too.
-The drop is the worst static drop of each rail on the workload at TT, from the sign-off's drop check where it could run, with 1.5 mW added to each SRAM up to clean_first, and from the project's own drop check (own) where the sign-off's stopped on the locked limits.
+The drop is the worst static drop of each rail on the workload at TT, from the sign-off's drop check where it could run, with 1.5 mW added to each SRAM up to clean_first, and from the project's own drop check (own) where the sign-off's stopped on the limits of the time.
 
 =================  ===================================  =================  =========  =========  ========  =======  ============================  =============
 record             stage reached                        WNS ps             TNS ns     hold ps    overflow  DRC      area um2 (utilization)        drop VDD/VSS %
@@ -36,4 +36,7 @@ rebuild_da4deea    same build resumed, A0 sign-off      +3.1 (sign-off)    0    
 b0_fourth          B0 ECO and sign-off on that block    +3.1 (sign-off)    0          +1.9       not run   0        as release_1_0                2.36 / 1.68 (own)
 release_1_1        make signoff, clean checkout, A0     +3.1 (sign-off)    0          +1.9       0         0        as release_1_0                2.37 / 1.69 (own)
 release_1_1 (B0)   same run, B0 ECO and sign-off        +3.1 (sign-off)    0          +1.9       not run   0        as release_1_0                2.36 / 1.68 (own)
+power_ir_1_1       power and drop on release_1_1, A0    not run            not run    not run    not run   not run  as release_1_0                2.37 / 1.69
+power_ir_1_1 (B0)  the same on release_1_1's B0         not run            not run    not run    not run   not run  as release_1_0                2.37 / 1.68
+b0_incremental     B0 equivalence, release_1_1's B0     not run            not run    not run    not run   not run  as release_1_0                not run
 =================  ===================================  =================  =========  =========  ========  =======  ============================  =============

@@ -1,13 +1,13 @@
 include = "signoff/hru.common.toml"
 design = "$src/design.json"
 
-# B0 sources from make b0-sources, its layout from make b0
+# B0 sources from make b0-sources, its netlist from make b0-synth, its layout from make b0
 [vars]
 src = "build/b0/src"
 flow = "build/flow/results/asap7/hru"
 
 [files]
-synth = "$flow/b0_synth/1_2_yosys.v"
+synth = "$flow/b0_synth/1_3_incremental.v"
 odb = "$flow/b0/6_final.odb"
 gds = "$flow/b0/6_final.gds"
 
