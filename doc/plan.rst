@@ -211,10 +211,10 @@ The logic is fed by M5 pairs every 2.7 um, M6 every 5.4 um and M7 every 10.8 um.
 With M5 every 2.7 um, most rails run at most 1.35 um from a via stack, and up to 2.7 um at the edges of the SRAM halos, which matters most at the clock and hold buffers in the SRAM channels, the hottest cells of the block.
 Counted as blocked tracks, the straps take 16 to 18% of the M5 tracks, 14 to 17% of M6 and about 13% of M7, where global routing of the first clean run used 36 to 39% of M5 and M6 and 20% of M7.
 The via stacks from M2 to M5 also leave an M3 and an M4 pad on every rail under every M5 strap, so a third of the M4 tracks meet a pad every 2.7 um, in the middle of the matrix, where the first clean run's wires filled 58% of M4 and 51% of M3.
-This is the grid's main risk, and the first flow run with it is judged on global-route usage over the matrix and on setup of the select loop before it is routed.
+This is the grid's main risk, so the first flow run with it was to be judged on global-route usage over the matrix and on setup of the select loop before it was routed (see the design review, Power grid review, G1, for what the runs show).
 
 The grid was chosen on the first clean run's routed block, with only its grid replaced and the sign-off's drop check run alone (runs/grid_budget.rst).
-Each SRAM was taken at its own Liberty power in these runs.
+Each SRAM was taken at its own Liberty power in these runs, with 0.001 mW added, which the limits of the time needed to let the check run.
 
 ==============================================================================  ======  ======
 grid                                                                            VDD     VSS

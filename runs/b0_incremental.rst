@@ -88,6 +88,21 @@ On the release 1.1 B0 layout, ``signoff run signoff/hru_b0.toml --only equiv`` w
    registers  10433 of 10433 registers' next states proved equal to the synthesised netlist
    outputs    1357 of 1357 outputs proved equal to the synthesised netlist
 
+The whole B0 sign-off then ran on the same blocks, with this netlist and without ``--record``:
+
+.. code-block:: text
+
+   FAIL  equiv        6 of 7 items passed, 983 s
+           fail pending/registers: nothing fails under the pending row hru_b0:equiv:registers: remove the row
+   FAIL  record       18 of 19 items passed, 0 s
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): power_mw
+   SIGNOFF FAIL hru_b0 (not signed off): 28 passed; failed: equiv, record; not applicable: antenna, rebuilt, levels, faults
+
+Both failures are of the records, not of the block.
+The six equivalence items all passed, and the pending row that had listed the seven bits is removed, which leaves ``signoff/pending`` empty.
+``runs/signoff.csv`` gains the power figure from the next run with ``--record``.
+Every other check passed, ``rtl``, ``gatesim``, ``size`` and ``structure`` among them, with 49,715 cells from synthesis.
+
 Equivalence now proves the layout equal to a netlist that keeps A0's synthesis wherever the RTL is unchanged.
 That the kept cones still fit the B0 RTL rests on the structural hash and on the A0 synthesis, and the rtl check, which compares the layout with the B0 RTL, judges the whole.
 A cone kept from A0 at a point that B0 does change would fail the equivalence check, because the layout carries the change.

@@ -20,7 +20,7 @@ The project's own drop check had given the same figures at the same places, and 
 `make b0-synth` now keeps A0's synthesis wherever B0 leaves the RTL alone (runs/b0_incremental.rst).
 A fresh synthesis of the B0 RTL had built the unchanged population count `u_regs.squash_sum` as another adder tree, and the equivalence check could not decide its seven bits against the A0 gates of the layout.
 The incremental netlist takes the fresh synthesis at the 56 points that the B0 patch changes (and at two re-encoded state flops) and A0's synthesis at the other 25,665 points, each of which has the same elaborated RTL cone in both revisions.
-On the release 1.1 B0 layout, equivalence then proves all 10,433 register next states and 1,357 outputs.
+On the release 1.1 B0 layout, equivalence then proves all 10,433 register next states and 1,357 outputs, and every other check of the B0 sign-off passes, but the record, which wants the power figure that only a run with `--record` writes.
 
 So equivalence proves the B0 layout equal to the incremental netlist, and the rtl check proves the same layout equal to the B0 RTL.
 A cone kept from A0 where B0 does change the logic would fail equivalence, because the layout carries the change.
@@ -109,7 +109,7 @@ The spare report counts the pair as one MUX2, and a metal-only change counts it 
 
 ## Open items and known weaknesses
 
-`signoff/pending` is empty: no check of either revision fails on the release 1.1 blocks with the present sources (runs/power_ir_1_1.rst, runs/b0_incremental.rst).
+`signoff/pending` is empty. On the release 1.1 blocks with the present sources, the power and drop checks pass for both revisions (runs/power_ir_1_1.rst) and the whole B0 sign-off fails only on the record, for want of a run with `--record` (runs/b0_incremental.rst). The whole A0 sign-off has not been run with the present sources, which change nothing that it reads but the limits and the pending list.
 
 - Release 1.2. Its `make signoff` from a fresh clone has not finished, so neither revision has a SIGNOFF PASS from one clean build yet.
 - The incremental B0 synthesis has no test of its own. Its result is judged by the equivalence check against the layout and by the rtl check against the B0 RTL, and a cone kept from A0 at a changed point would fail the first.
