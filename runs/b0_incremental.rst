@@ -22,13 +22,13 @@ Cause
 
 The cones of ``squash_sum`` were compared in A0 and B0 at three points of the synthesis, each by a structural hash with registers, ports and instances as the named leaves.
 
-===============================================  =====================  =====================  ==========
-point in the synthesis                           A0                     B0                     same
-===============================================  =====================  =====================  ==========
-elaborated design (``1_1_yosys_canonicalize``)   word-level adder chain same hash              yes
-gate netlist before ABC                          547 gates              551 gates              no
-synthesis netlist                                491 cells              433 cells              no
-===============================================  =====================  =====================  ==========
+===============================================  ===========================  ===========  ==========
+point in the synthesis                           A0                           B0           same
+===============================================  ===========================  ===========  ==========
+elaborated design (``1_1_yosys_canonicalize``)   word-level adder chain       same hash    yes
+gate netlist before ABC                          547 gates                    551 gates    no
+synthesis netlist                                491 cells                    433 cells    no
+===============================================  ===========================  ===========  ==========
 
 The RTL cone is the same, so the difference arises in the synthesis steps between elaboration and ABC.
 There the count becomes a tree of full adders, and the two trees group the bits differently: A0 adds bits 0 and 1, then 6 and 8, 12 and 14 and so on, while B0 adds 0 and 1, then 9 and 11, 15 and 17.

@@ -9,7 +9,7 @@ When a branch resolves as mispredicted, it selects the oldest mispredicted branc
 ## Release 1.2, in progress
 
 Release 1.2 closes the three checks that left release 1.1 open, and changes neither the RTL nor the A0 flow.
-Its release run has not finished, so neither revision is signed off yet, and the tables below still give release 1.1's run where they name no other.
+Its release run, `make signoff` of commit `d8bc61f` from a fresh clone, has not finished, so neither revision is signed off yet, and the tables below still give release 1.1's run where they name no other.
 
 The limits now take each SRAM at its own Liberty power on the workload, about 5 mW, and add nothing to it.
 That is above the 1.5 mW per SRAM of the specification, so a drop within 3% at the Liberty power is within it at 1.5 mW too.
