@@ -226,10 +226,10 @@ The last column gives what those runs show for each finding, and what none of th
    * - G8
      - The integration notes (Supply) still give the level above the first grid: eight straps per rail at a 21.6 um pitch, their left edges, and a bump on every second strap. Grid 6 has 30 ``VDD`` straps (centres 10.16 to 166.76 um) and 31 ``VSS`` straps (7.56 to 169.56 um) at 5.4 um, with a bump on every eighth. The sign-off configuration's bump comment calls 43.2 um the multiple of the 5.4 um pitch nearest 50 um (48.6 um is nearer) and says a 16 um pad lands on one strap, where it now spans three straps of each rail and the model feeds one. The grid script's comment gives each SRAM about 9 mA and 16 times the logic's current density, where the plan gives 7.1 mA and 12 times, and the workload's SRAM power is 4.98 mW (7.1 mA).
      - minor
-     - Partly closed. The bump comment and the grid script's comments are corrected, and the bump comment says that one fed strap is the pessimistic case. The Supply section of the integration notes now gives the 30 ``VDD`` and 31 ``VSS`` straps of grid 6 at 5.4 um and the bumps on every eighth strap. Its comparison with the abstract is open.
-     - none yet. No record compares the M9 pins of the abstract from ``make views`` with the Supply section.
+     - Closed. The bump comment and the grid script's comments are corrected, and the bump comment says that one fed strap is the pessimistic case. The Supply section of the integration notes now gives the 30 ``VDD`` and 31 ``VSS`` straps of grid 6 at 5.4 um and the bumps on every eighth strap.
+     - runs/release_1_2.rst: the abstract's M9 pins give 30 ``VDD`` straps (10.16 to 166.76 um) and 31 ``VSS`` straps (7.56 to 169.56 um), 1.6 um wide at 5.4 um, from y = 2.151 to 144.729 um, as the Supply section states.
    * - G9
      - The denser core straps multiply the cuts that are narrower than their strap (V4 on the 0.12 um M5, V6 on the 0.544 um M7, V7 on the 1.6 um M8). The first clean run's DRC listed them as stock classes (4,037 V4.M5.AUX.2, 210 V6.M7.AUX.2, 2,400 V7.M8.AUX.2). Grid 6 has 26,994 core M2 to M5 stacks, 1,054 M6 to M7 arrays and 1,257 M7 to M8 arrays, against 7,440, 208 and 208 in the first clean run, so these counts will grow several times while no new class is expected. The SRAM's M4 to M5 cuts are now as wide as the 0.216 um strap and meet V4.M5.AUX.2.
      - note
      - Partly closed. No change to the grid. Expect the larger counts when the DRC of the routed block is compared with a stock block's classes. No new class has appeared, and the counts themselves are not recorded.
-     - The drc check of the A0 block passes in runs/closure_grid.rst, runs/release_1_0.rst and runs/release_1_1.rst, and that of the B0 block in runs/release_1_1.rst, with no marker beyond the classes that stock blocks break too, so the new arrays bring no new class. No record gives the counts of V4.M5.AUX.2, V6.M7.AUX.2 and V7.M8.AUX.2, so their growth is not shown.
+     - The drc check of the A0 block passes in runs/closure_grid.rst, runs/release_1_0.rst and runs/release_1_1.rst, and that of the B0 block in runs/release_1_1.rst, with no marker beyond the classes that stock blocks break too, so the new arrays bring no new class. runs/release_1_2.rst counts 13,057 V4.M5.AUX.2, 1,158 V6.M7.AUX.2 and 29,318 V7.M8.AUX.2 on the 54 of 270 windows that the deck ran on. The first clean run's counts have no window count, so the growth is not given as a ratio.

@@ -37,8 +37,6 @@ if { $path eq "" } {
 set start [get_full_name [get_property $path startpoint]]
 set end [get_full_name [get_property $path endpoint]]
 set slack [get_property $path slack]
-report_checks -path_delay max -to [get_property $path endpoint] -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 4
 
 # Collect the cells and nets of the data path
 # The points of a propagated clock begin at the clock port, so the list
@@ -65,6 +63,11 @@ foreach point [get_property $path points] {
     lappend nets [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
   }
 }
+
+# Report the path once its points are read
+# report_checks searches again and frees the path found above.
+report_checks -path_delay max -to [get_property $path endpoint] -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 4
 
 # Frame the west half, widened to take in the whole path
 set dbu [$block getDbUnitsPerMicron]

@@ -39,4 +39,6 @@ release_1_1 (B0)   same run, B0 ECO and sign-off        +3.1 (sign-off)    0    
 power_ir_1_1       power and drop on release_1_1, A0    not run            not run    not run    not run   not run  as release_1_0                2.37 / 1.69
 power_ir_1_1 (B0)  the same on release_1_1's B0         not run            not run    not run    not run   not run  as release_1_0                2.37 / 1.68
 b0_incremental     B0 equivalence, release_1_1's B0     not run            not run    not run    not run   not run  as release_1_0                not run
+release_1_2        make signoff, clean checkout, A0     +3.1 (sign-off)    0          +1.9       0         0        as release_1_0                2.37 / 1.69
+release_1_2 (B0)   same run, B0 ECO and sign-off        +3.1 (sign-off)    0          +1.9       not run   0        as release_1_0                2.37 / 1.68
 =================  ===================================  =================  =========  =========  ========  =======  ============================  =============

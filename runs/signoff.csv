@@ -12,6 +12,7 @@ hru,exceptions,14
 hru,hold_slack_ns,0.001925
 hru,max_delays_ns,1.111
 hru,period_ns,1.111
+hru,power_mw,90.7006
 hru,setup_slack_ns,0.003088
 hru,synth_cells,49639
 hru,timed_endpoints,46360
@@ -29,7 +30,8 @@ hru_b0,exceptions,16
 hru_b0,hold_slack_ns,0.001925
 hru_b0,max_delays_ns,17.822
 hru_b0,period_ns,1.111
+hru_b0,power_mw,90.6544
 hru_b0,setup_slack_ns,0.003108
-hru_b0,synth_cells,49363
+hru_b0,synth_cells,49715
 hru_b0,timed_endpoints,46368
 hru_b0,wire_length_um,911813

@@ -4,36 +4,42 @@ Melaleuca-HRU is the branch history rewind unit of a server core, implemented as
 It keeps a 512-bit predictor history snapshot and 256 bits of repair metadata for each of 92 fetch blocks in flight, in twelve `fakeregfile_128x64` two-port SRAMs.
 When a branch resolves as mispredicted, it selects the oldest mispredicted branch in one cycle from a 92-entry age matrix, squashes everything younger, rebuilds the 36 folded histories, the path history and the head pointer as they stood just after that branch, and returns them with a repair packet five cycles after the resolution reached its pins.
 
-![Routed A0 block of release 1.1: SRAM rows at the north-east and south-east corners, the select logic in the west half, M2 to M4 shown](runs/images/release_1_1.png)
+![Routed A0 block (releases 1.1 and 1.2 draw the same picture): SRAM rows at the north-east and south-east corners, the select logic in the west half, M2 to M4 shown](runs/images/release_1_1.png)
 
-## Release 1.2, in progress
+## Release 1.2
+
+Release 1.2 is commit `8cfe557`, and both revisions are signed off.
+One `make signoff` at eight threads from a fresh clone with an empty `build/` built both revisions from the RTL to the GDS, the hand-off views, the project's own checks and the whole `signoff run` of each with `--record`, in 2 h 51 min, and `signoff run --release` ran on each (runs/release_1_2.rst).
+runs/signoff.csv holds that run's figures.
+
+| revision | `signoff run --record` | `signoff run --release` |
+|---|---|---|
+| A0 (`hru`) | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
+| B0 (`hru_b0`) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
 
 Release 1.2 closes the three checks that left release 1.1 open, and changes neither the RTL nor the A0 flow.
-Its release run, `make signoff` of commit `d8bc61f` from a fresh clone, has not finished, so neither revision is signed off yet, and the tables below still give release 1.1's run where they name no other.
+Every A0 database up to detailed routing equals release 1.1's bit for bit, and so do the slack, power and drop figures.
 
 The limits now take each SRAM at its own Liberty power on the workload, about 5 mW, and add nothing to it.
 That is above the 1.5 mW per SRAM of the specification, so a drop within 3% at the Liberty power is within it at 1.5 mW too.
-On the release 1.1 blocks the sign-off's power and drop checks pass (runs/power_ir_1_1.rst).
-A0 draws 90.7 mW and drops 2.37% on VDD and 1.69% on VSS, and B0 draws 90.65 mW and drops 2.37% and 1.68%.
-The project's own drop check had given the same figures at the same places, and is no longer part of `make signoff`.
+A0 draws 90.70 mW and drops 2.37% on VDD and 1.69% on VSS, and B0 draws 90.65 mW and drops 2.37% and 1.68%, by the sign-off's power and drop checks.
+The project's own drop check had given the same figures at the same places on release 1.1 (runs/power_ir_1_1.rst), and is no longer part of `make signoff`.
 
-`make b0-synth` now keeps A0's synthesis wherever B0 leaves the RTL alone (runs/b0_incremental.rst).
+`make b0-synth` keeps A0's synthesis wherever B0 leaves the RTL alone (runs/b0_incremental.rst).
 A fresh synthesis of the B0 RTL had built the unchanged population count `u_regs.squash_sum` as another adder tree, and the equivalence check could not decide its seven bits against the A0 gates of the layout.
 The incremental netlist takes the fresh synthesis at the 56 points that the B0 patch changes (and at two re-encoded state flops) and A0's synthesis at the other 25,665 points, each of which has the same elaborated RTL cone in both revisions.
-On the release 1.1 B0 layout, equivalence then proves all 10,433 register next states and 1,357 outputs, and every other check of the B0 sign-off passes, but the record, which wants the power figure that only a run with `--record` writes.
-
-So equivalence proves the B0 layout equal to the incremental netlist, and the rtl check proves the same layout equal to the B0 RTL.
+Equivalence then proves the B0 layout equal to the incremental netlist at all 10,433 register next states and 1,357 outputs, and the rtl check proves the same layout equal to the B0 RTL.
 A cone kept from A0 where B0 does change the logic would fail equivalence, because the layout carries the change.
 
-The pictures of the release 1.1 A0 block were drawn by the scripts of `make pictures`.
+The pictures below were drawn by `make pictures` from the release 1.1 A0 block, and the same scripts on the release 1.2 block give the same pixels.
 The worst setup path at SS, from `u_age_matrix/pending_band[294]` to `u_entry_table/select_hash[8]` with 3.1 ps of slack on the sign-off's extraction, runs from an age-matrix flop near the middle of the block through the west half to the select registers beside the south SRAM row.
-The drop maps come from the sign-off's terminal voltages of the same block, with their scale in mV.
+The drop maps come from the sign-off's terminal voltages, with their scale in mV.
 
-![Worst setup path of the select loop at SS, with its nets in yellow and its cells in magenta, over the west part of the release 1.1 A0 block](runs/images/release_1_1_select_path.png)
+![Worst setup path of the select loop at SS, with its nets in yellow and its cells in magenta, over the west part of the A0 block](runs/images/release_1_1_select_path.png)
 
-![Static drop on VDD of the release 1.1 A0 block, 0 to 16.6 mV, worst at an SRAM of the south-east row](runs/images/release_1_1_vdd_drop.png)
+![Static drop on VDD of the A0 block, 0 to 16.6 mV, worst at an SRAM of the south-east row](runs/images/release_1_1_vdd_drop.png)
 
-![Static rise on VSS of the release 1.1 A0 block, 0 to 11.8 mV, worst at an SRAM clock buffer of the north-east row](runs/images/release_1_1_vss_drop.png)
+![Static rise on VSS of the A0 block, 0 to 11.8 mV, worst at an SRAM clock buffer of the north-east row](runs/images/release_1_1_vss_drop.png)
 
 ## Release 1.1
 
@@ -58,6 +64,8 @@ The RTL is frozen (see the plan, RTL freeze), so a later RTL change needs a reas
 
 ## Targets and results, A0
 
+The figures come from the release 1.2 run (runs/release_1_2.rst), and equal release 1.1's.
+
 | target | specification | measured | from |
 |---|---|---|---|
 | core clock | 900 MHz (1.111 ns) at SS, 30 ps setup uncertainty, 5% OCV | met: +3.1 ps worst setup slack at SS in `func`, on the select loop, after 46 Vt swaps on the routed block; met at TT and FF and in `shift` | `signoff run`, check slack |
@@ -75,8 +83,8 @@ The RTL is frozen (see the plan, RTL freeze), so a later RTL change needs a reas
 | SLVT share | at most 32% | 1.3% of 65,533 cells | `make check-vt-mix` |
 | spare cells | 1.5% of instances, a cluster within 20 um of every cell, NAND, NOR, AOI, MUX2, inverter and two scan flops on a clock leaf and a chain | 148 clusters, 1.81% of instances without fill, tap and tie cells, worst distance 16.9 um, every cluster complete, 296 spare flops on `clk` tree leaves and chains | `make check-spares` |
 | slew, capacitance and fanout | 320 ps at every corner | met at SS, TT and FF | same run, check electrical |
-| static IR drop | 3% per rail | 2.37% on VDD (16.6 mV, at an SRAM of the south row) and 1.69% on VSS (11.8 mV, at an SRAM clock buffer), with each SRAM at its own Liberty power | `signoff run --only power,ir` on the release 1.1 block, check ir (runs/power_ir_1_1.rst) |
-| power | not specified | 90.7 mW on the workload at 1.111 ns, TT: clock 11.5, SRAMs 59.7, sequential 12.2 and combinational 7.2 mW, of which 1.6 mW is leakage | same run, check power |
+| static IR drop | 3% per rail | 2.37% on VDD (16.6 mV, at an SRAM of the south row) and 1.69% on VSS (11.8 mV, at an SRAM clock buffer), with each SRAM at its own Liberty power | release 1.2 run, check ir (runs/release_1_2.rst) |
+| power | not specified | 90.7 mW on the workload at 1.111 ns, TT: clock 11.5, SRAMs 59.7, sequential 12.2 and combinational 7.2 mW, of which 1.6 mW is leakage | release 1.2 run, check power |
 | scan | 16 chains on `clk` and one on `reg_clk` | 17 chains of 49 to 658 flops shift as traced on the final netlist | `make scan-shift` |
 | unknowns after reset | no control output unknown after reset | none in a four-state Icarus run | `make xcheck` |
 | DRC and LVS | no class of error beyond a stock block's | the DRC deck passes the GDS; every pin traced to its net | same run, checks drc and lvs |
@@ -87,20 +95,20 @@ The RTL is frozen (see the plan, RTL freeze), so a later RTL change needs a reas
 B0 is judged by `signoff/hru_b0.toml` against the same limits, with its own bench and a frozen comparison with the routed A0 block.
 Each column comes from the release run of its release.
 
-| target | specification | release 1.0 (`2583a2b`) | release 1.1 (`5a8cf0e`) | from |
-|---|---|---|---|---|
-| gates per change | at most 30 spare gates | 16 for the held outputs, 14 for the suppress bit | 16 and 14 | `make check-eco-gates` |
-| cells | none added, removed, resized or moved | none; 75 nets rerouted | none; 75 nets rerouted by the frozen check's count, 0 held wires changed | `signoff run`, checks frozen and goals |
-| layers through M1 | equal to A0 by layer XOR | M1 differs by 0.0153 um2 in 78 pieces at pin ends | equal on all 19 layers through M1; 45.8 um2 differs above | `make layer-xor` |
-| spare cells left | at least 1.5% of instances | 1.76% (1,154 spares) | 1.76% (1,154 spares) | `make spare-report` |
-| core clock and hold | as A0 | +3.1 ps setup at SS, +1.9 ps hold at FF | +3.1 ps and +1.9 ps | check slack |
-| workload and latency | as A0 | 1000, 4000 and 1000 a kilocycle, latency 5 cycles | the same | check goals (B0 bench) |
-| crossings and port buffers | as A0, with `reg_wdata[2]` read on `clk` | pass | pass | checks crossings and electrical |
-| exceptions | each matches a path and has its reason | the two `reg_wdata[2]` bounds match no path | pass | check exceptions |
-| routing and DRC | no router marker, no DRC beyond a stock block's | 50 router markers, each between a rerouted net and a held one; 1 M3 corner-to-corner spacing in the DRC deck at one of them | no router marker; the DRC deck passes | checks routing and drc |
-| equivalence | the layout against a synthesis of the B0 RTL | 7 bits of a population count undecided against the fresh synthesis; the rtl check passes | the same; against the incremental netlist, every register and output proved on the same layout (runs/b0_incremental.rst) | checks equiv and rtl |
-| static IR drop | 3% per rail | 2.36% on VDD, 1.68% on VSS, by the project's own drop check | 2.37% and 1.68% by the sign-off's drop check on the same block (runs/power_ir_1_1.rst) | check ir |
-| verdict | SIGNOFF PASS | SIGNOFF FAIL | SIGNOFF OPEN: open equiv, power, ir | `signoff run signoff/hru_b0.toml` |
+| target | specification | release 1.0 (`2583a2b`) | release 1.1 (`5a8cf0e`) | release 1.2 (`8cfe557`) | from |
+|---|---|---|---|---|---|
+| gates per change | at most 30 spare gates | 16 for the held outputs, 14 for the suppress bit | 16 and 14 | 16 and 14 | `make check-eco-gates` |
+| cells | none added, removed, resized or moved | none; 75 nets rerouted | none; 75 nets rerouted by the frozen check's count, 0 held wires changed | none; 75 nets rerouted, 0 held wires changed | `signoff run`, checks frozen and goals |
+| layers through M1 | equal to A0 by layer XOR | M1 differs by 0.0153 um2 in 78 pieces at pin ends | equal on all 19 layers through M1; 45.8 um2 differs above | equal on all 19 layers through M1; 45.8 um2 differs above | `make layer-xor` |
+| spare cells left | at least 1.5% of instances | 1.76% (1,154 spares) | 1.76% (1,154 spares) | 1.76% (1,154 spares) | `make spare-report` |
+| core clock and hold | as A0 | +3.1 ps setup at SS, +1.9 ps hold at FF | +3.1 ps and +1.9 ps | +3.1 ps and +1.9 ps | check slack |
+| workload and latency | as A0 | 1000, 4000 and 1000 a kilocycle, latency 5 cycles | the same | the same | check goals (B0 bench) |
+| crossings and port buffers | as A0, with `reg_wdata[2]` read on `clk` | pass | pass | pass | checks crossings and electrical |
+| exceptions | each matches a path and has its reason | the two `reg_wdata[2]` bounds match no path | pass | pass | check exceptions |
+| routing and DRC | no router marker, no DRC beyond a stock block's | 50 router markers, each between a rerouted net and a held one; 1 M3 corner-to-corner spacing in the DRC deck at one of them | no router marker; the DRC deck passes | no router marker; the DRC deck passes | checks routing and drc |
+| equivalence | the layout against a synthesis of the B0 RTL | 7 bits of a population count undecided against the fresh synthesis; the rtl check passes | the same; against the incremental netlist, every register and output proved on the same layout (runs/b0_incremental.rst) | every register next state and output proved against the incremental netlist; the rtl check passes | checks equiv and rtl |
+| static IR drop | 3% per rail | 2.36% on VDD, 1.68% on VSS, by the project's own drop check | 2.37% and 1.68% by the sign-off's drop check on the same block (runs/power_ir_1_1.rst) | 2.37% and 1.68% by the sign-off's drop check, with each SRAM at its Liberty power | check ir |
+| verdict | SIGNOFF PASS | SIGNOFF FAIL | SIGNOFF OPEN: open equiv, power, ir | SIGNOFF PASS | `signoff run signoff/hru_b0.toml` |
 
 ## Spare cells
 
@@ -109,11 +117,11 @@ The spare report counts the pair as one MUX2, and a metal-only change counts it 
 
 ## Open items and known weaknesses
 
-`signoff/pending` is empty. On the release 1.1 blocks with the present sources, the power and drop checks pass for both revisions (runs/power_ir_1_1.rst) and the whole B0 sign-off fails only on the record, for want of a run with `--record` (runs/b0_incremental.rst). The whole A0 sign-off has not been run with the present sources, which change nothing that it reads but the limits and the pending list.
+`signoff/pending` is empty, and both revisions passed the sign-off and its release bars in the release 1.2 run.
 
-- Release 1.2. Its `make signoff` from a fresh clone has not finished, so neither revision has a SIGNOFF PASS from one clean build yet.
 - The incremental B0 synthesis has no test of its own. Its result is judged by the equivalence check against the layout and by the rtl check against the B0 RTL, and a cone kept from A0 at a changed point would fail the first.
-- Power-grid review findings that stay open (see the design review, Power grid review): the routing use over the matrix guide was never compared with the first clean run's, and the core M5 at 5.4 um over the guide was never tried (G1); no run has put the SRAM M6 pairs on the core's M6 levels, and the drop check still judges each SRAM at one point near its centre (G3, and the rest of G4); the routed block's voltage file has not been read by tile (G6); no record compares the abstract's M9 pins with the Supply section of the integration notes (G8); the counts of the three stock via classes that the denser grid multiplies are not recorded (G9).
+- Power-grid review findings that stay open (see the design review, Power grid review): the routing use over the matrix guide was never compared with the first clean run's, and the core M5 at 5.4 um over the guide was never tried (G1); no run has put the SRAM M6 pairs on the core's M6 levels, and the drop check still judges each SRAM at one point near its centre (G3, and the rest of G4); the routed block's voltage file has not been read by tile (G6). The three stock via classes that the denser grid multiplies are now counted on the sampled DRC windows (G9), but the first clean run's counts have no window count, so their growth is not given.
+- The first A0 `--release` run of release 1.2 failed its routing check when the machine ran out of memory with three sign-off runs side by side; the run again alone passed. Run one sign-off at a time at eight threads, or leave 12 GB free for each routing tile.
 
 Also open:
 
