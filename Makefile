@@ -29,6 +29,9 @@ include flow/views.mk
 # B0 respin: patches, metal-only ECO and its views
 include $(wildcard eco/*.mk)
 
+# C0 revision
+include c0/c0.mk
+
 .PHONY: synth floorplan place cts route finish eco-timing place-report final-picture path-picture drop-maps pictures clock-report signoff signoff-a0 signoff-b0 own-checks \
 	xcheck xcheck-selftest check-vt-mix check-vt-mix-selftest check-spares check-spares-selftest \
 	check-utilization check-utilization-selftest scan-shift scan-shift-selftest flow-checks ci check-floorplan check-floorplan-selftest clean-place clean-flow

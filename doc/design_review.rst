@@ -233,3 +233,43 @@ The last column gives what those runs show for each finding, and what none of th
      - note
      - Partly closed. No change to the grid. Expect the larger counts when the DRC of the routed block is compared with a stock block's classes. No new class has appeared, and the counts themselves are not recorded.
      - The drc check of the A0 block passes in runs/closure_grid.rst, runs/release_1_0.rst and runs/release_1_1.rst, and that of the B0 block in runs/release_1_1.rst, with no marker beyond the classes that stock blocks break too, so the new arrays bring no new class. runs/release_1_2.rst counts 13,057 V4.M5.AUX.2, 1,158 V6.M7.AUX.2 and 29,318 V7.M8.AUX.2 on the 54 of 270 windows that the deck ran on. The first clean run's counts have no window count, so the growth is not given as a ratio.
+
+C0 power recovery
+-----------------
+
+The plan for revision C0, which gates idle register banks and removes hold-repair cells at their cause, was reviewed against the RTL, the flow and the release 1.2 records before any C0 work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Gating the entry table on the allocation and resolution decodes stops ``valid``, ``live`` and ``resolved``, which also load on this cycle's select and squash. A selected branch is never marked resolved, squashed entries stay valid, and after ``ENTRIES`` mispredicts ``alloc_ready`` stays low (O1 again). Putting the select and squash into the enables instead puts a gate's setup into the select loop.
+     - serious
+     - No gate's enable depends on this cycle's select or squash. Registers whose next state does (``valid``, ``live``, ``resolved``, the band copies, the select and squash registers) stay on the free clock, and no gated register has a reset.
+     - the C0 bench, all twelve runs, among them ``test=review``; the mutant that holds an entry gate's enable low is caught by ``test=meet``
+   * - P2
+     - Moving the select registers that address the SRAMs beside the SRAM rows puts about 140 um of wire into the select cycle, which B4 ruled out. A0's worst path already ends at ``select_hash`` beside the south row.
+     - serious
+     - Every register loaded at the select edge stays inside the matrix guide, and the address crosses the die in the next cycle.
+     - C0 placement record (runs/c0_place.rst)
+   * - P3
+     - The bench is locked and cannot reach inside the design, so no bench assertion on a gate or on a new multicycle path can be written. A mutant that only opens a gate more often changes power, not function, and survives.
+     - serious
+     - C0 adds no multicycle or false path. Survivors that only open a gate are listed with that reason, and one that closes a gate when its registers must load is a listed miss.
+     - the mutants check of ``signoff/hru_c0.toml``; the README lists its verdicts
+   * - P4
+     - The kit's hold cells ``HB1xp67`` to ``HB4xp67`` match ``*xp*`` in A0's don't-use list. Freeing them there changes A0's tree and routing, so release 1.2 no longer rebuilds. A count target could also be met by merging buffer chains without removing any cause.
+     - serious
+     - C0 has its own don't-use list and flow settings. The hold target is the area of the hold-repair cells, with their count given.
+     - A0 rebuilds equal to release 1.2 by the checks of the release record; the C0 hold figures in runs/c0_measure.rst
+   * - P5
+     - Building C0 inside ``make signoff`` puts its detailed routing (about 30 GB) beside the A0 and B0 sign-offs, which already ran out of 47 GB with three sign-offs side by side.
+     - serious
+     - C0 has a target of its own, started after the A0 and B0 sign-offs, and its routing runs alone. The release run is split at a stage boundary by plan.
+     - the release 1.3 record

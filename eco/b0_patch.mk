@@ -4,9 +4,9 @@ B0_SRC ?= build/b0/src
 B0_RTL_PATCH ?= eco/b0_rtl.patch
 B0_TB_PATCH ?= eco/b0_tb.patch
 B0_BENCH_WORK ?= build/b0/bench
-B0_SIM_TIMEOUT ?= 120
+BENCH_TIMEOUT ?= 120
 
-.PHONY: b0-sources b0-bench
+.PHONY: b0-sources b0-bench bench-runs
 
 # Copy the A0 RTL and bench, then apply the B0 patches
 # A hunk that does not apply exactly fails the target, so the patches must be
@@ -29,27 +29,32 @@ b0-sources:
 
 # Build the B0 bench with Verilator and run every bench run of the B0 design
 b0-bench: b0-sources
-	rm -rf $(B0_BENCH_WORK)
-	mkdir -p $(B0_BENCH_WORK)
-	@echo "building the B0 bench in $(B0_BENCH_WORK)"
+	$(MAKE) --no-print-directory bench-runs BENCH_SRC=$(B0_SRC) BENCH_WORK=$(B0_BENCH_WORK) BENCH_NAME=B0
+
+# Build a patched copy's bench and run each of its runs
+bench-runs:
+	@test -n "$(BENCH_SRC)" -a -n "$(BENCH_WORK)"
+	rm -rf $(BENCH_WORK)
+	mkdir -p $(BENCH_WORK)
+	@echo "building the $(BENCH_NAME) bench in $(BENCH_WORK)"
 	@verilator --binary --timing -j $(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style \
-		--top-module hru_tb -Mdir $(B0_BENCH_WORK)/obj \
-		$$($(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' $(B0_SRC)/design.json) \
+		--top-module hru_tb -Mdir $(BENCH_WORK)/obj \
+		$$($(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' $(BENCH_SRC)/design.json) \
 		sim/fakeregfile_128x64.v tests/models/ICGx1_ASAP7_75t_R.v \
-		> $(B0_BENCH_WORK)/build.log 2>&1 || { tail -n 20 $(B0_BENCH_WORK)/build.log; exit 1; }
-	@period=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(B0_SRC)/design.json); \
-	$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(B0_SRC)/design.json > $(B0_BENCH_WORK)/runs.txt; \
+		> $(BENCH_WORK)/build.log 2>&1 || { tail -n 20 $(BENCH_WORK)/build.log; exit 1; }
+	@period=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(BENCH_SRC)/design.json); \
+	$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(BENCH_SRC)/design.json > $(BENCH_WORK)/runs.txt; \
 	failed=""; \
 	while read -r arguments; do \
 		name=$$(echo "$$arguments" | tr -d '+' | tr ' ' ','); \
-		log=$(B0_BENCH_WORK)/$$(echo "$$name" | tr '=,' '_-').log; \
-		timeout $(B0_SIM_TIMEOUT) $(B0_BENCH_WORK)/obj/Vhru_tb $$arguments +period_ns=$$period > $$log 2>&1 < /dev/null; \
+		log=$(BENCH_WORK)/$$(echo "$$name" | tr '=,' '_-').log; \
+		timeout $(BENCH_TIMEOUT) $(BENCH_WORK)/obj/Vhru_tb $$arguments +period_ns=$$period > $$log 2>&1 < /dev/null; \
 		if grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 			echo "PASS $$name"; \
 		else \
 			grep -m 5 '^ERROR' $$log; echo "FAIL $$name ($$log)"; failed="$$failed $$name"; \
 		fi; \
 		if [ "$$name" = "test=workload" ]; then grep '^FIGURE' $$log; fi; \
-	done < $(B0_BENCH_WORK)/runs.txt; \
-	if [ -n "$$failed" ]; then echo "B0 bench failed:$$failed"; exit 1; fi; \
-	echo "B0 bench: all runs passed"
+	done < $(BENCH_WORK)/runs.txt; \
+	if [ -n "$$failed" ]; then echo "$(BENCH_NAME) bench failed:$$failed"; exit 1; fi; \
+	echo "$(BENCH_NAME) bench: all runs passed"

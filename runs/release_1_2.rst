@@ -31,8 +31,11 @@ A0 sign-off                 15.8        beside the B0 stages, after the A0 views
 B0 views, checks, sign-off  29.3        to the end of the run; the sign-off's last check at 1,080 s
 ==========================  ==========  ==================================================
 
-The databases equal release 1.1's bit for bit at detailed placement (``5da1daafcf21137b1c48``), the clock tree (``af92b684e7b20d0d3f3c``) and detailed routing (``2de1e573d66d13118a99``).
-The global route database differs again in its bytes (``19ca9960189928db0383``), as between the earlier runs, while the detailed route that reads it is equal.
+In this run the databases equal release 1.1's bit for bit at detailed placement (``5da1daafcf21137b1c48``), the clock tree (``af92b684e7b20d0d3f3c``) and detailed routing (``2de1e573d66d13118a99``).
+The global route database differs again in its bytes (``19ca9960189928db0383``), as between the earlier runs.
+The detailed route database can differ in its bytes too.
+A later ``make signoff`` of ``e6740a0`` from a clean clone on another machine of this kind, at eight threads, gave ``f82a7362`` for it, with a router log equal pass for pass and the same sign-off figures.
+So the equal detailed route of this run is not a property of the flow, and the routed database, like the global route's, is compared by its router log and sign-off figures rather than by its bytes.
 The routed picture and the select-path picture from ``make pictures`` (with the path picture's report moved after its points are read, since ``report_checks`` freed the path and the picture crashed with a segmentation fault) equal release 1.1's in every pixel (``magick compare -metric AE`` gives 0), and so do the A0 drop maps byte for byte, so none is committed again.
 
 A0

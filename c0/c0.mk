@@ -1,0 +1,53 @@
+# C0 revision: B0's function with gated register banks, on all layers
+
+C0_SRC ?= build/c0/src
+C0_RTL_PATCH ?= c0/rtl.patch
+C0_BENCH_WORK ?= build/c0/bench
+
+.PHONY: c0-sources c0-bench
+
+# Copy the B0 sources, then apply the C0 patch
+# The bench is B0's, unchanged. Files whose content is unchanged keep their
+# dates, so that the flow does not synthesize again.
+c0-sources: b0-sources
+	@test -n "$(C0_SRC)"
+	rm -rf $(C0_SRC).new
+	mkdir -p $(C0_SRC).new $(C0_SRC)
+	cp -r $(B0_SRC)/rtl $(B0_SRC)/tb $(C0_SRC).new/
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(C0_SRC).new < $(C0_RTL_PATCH)
+	sed 's#$(B0_SRC)/#$(C0_SRC)/#g' $(B0_SRC)/design.json > $(C0_SRC).new/design.json
+	! grep -q '$(B0_SRC)' $(C0_SRC).new/design.json
+	rsync -rc --delete $(C0_SRC).new/ $(C0_SRC)/
+	rm -rf $(C0_SRC).new
+	@echo "C0 sources in $(C0_SRC)"
+
+# Build the C0 bench with Verilator and run every bench run
+c0-bench: c0-sources
+	$(MAKE) --no-print-directory bench-runs BENCH_SRC=$(C0_SRC) BENCH_WORK=$(C0_BENCH_WORK) BENCH_NAME=C0
+
+# Cells the C0 flow must not pick
+# Up to placement, A0's list. From the clock tree on, the kit's hold buffers
+# HB1xp67 to HB4xp67, which A0's *xp* pattern bars, are freed for hold repair.
+# Placement keeps them barred, so that port and slew buffers are never delay
+# cells. The other weak cells stay barred, as in A0.
+c0_hold_dont_use := *x1p*_ASAP7* A*xp*_ASAP7* HAxp5_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* \
+	DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDFL*_ASAP7*
+
+C0_WORK ?= $(work_home)
+c0_orfs := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/c0/config.mk \
+	WORK_HOME=$(C0_WORK) \
+	NUM_CORES=$(NUM_CORES) \
+	C0_SRC=$(C0_SRC)
+
+.PHONY: c0-synth c0-place c0-cts
+
+c0-synth: c0-sources
+	$(c0_orfs) DONT_USE_CELLS='$(dont_use)' synth
+
+c0-place: c0-synth
+	$(c0_orfs) DONT_USE_CELLS='$(dont_use)' place
+
+c0-cts: c0-place
+	$(c0_orfs) DONT_USE_CELLS='$(c0_hold_dont_use)' cts

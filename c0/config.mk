@@ -1,0 +1,33 @@
+# Melaleuca-HRU revision C0 flow settings
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../flow/config.mk
+
+export DESIGN_NICKNAME = hru_c0
+export C0_DIR := $(PROJECT_DIR)/c0
+C0_SRC ?= build/c0/src
+
+# Sources
+# make c0-sources writes the C0 copy of the RTL.
+export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/$(C0_SRC)/design.json))
+export SDC_FILE = $(PROJECT_DIR)/constraints/c0_flow.sdc
+export HRU_FLOW_SDC = $(SDC_FILE)
+
+# Placement
+# The scan chains take their flops gate by gate.
+export POST_GLOBAL_PLACE_TCL = $(C0_DIR)/post_global_place.tcl
+
+# Clock tree
+# The leaves of the input port registers are hung ahead of the flops' mean,
+# so that their inputs meet hold by arrival rather than by buffers.
+export POST_CTS_TCL = $(C0_DIR)/cts_post.tcl
+export PORT_CLOCK_LEAD = 35
+
+# Hook scripts are inputs of their stages
+c0_results = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+$(c0_results)/1_2_yosys.v: $(SYNTH_SCRIPT) $(VERILOG_FILES)
+$(c0_results)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(LAYER_PARASITICS_FILE)
+$(c0_results)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
+$(c0_results)/3_1_place_gp_skip_io.odb: $(PRE_GLOBAL_PLACE_SKIP_IO_TCL)
+$(c0_results)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/post_global_place.tcl $(FLOW_DIR)/spare_cells.tcl $(FLOW_DIR)/scan_stitch.tcl $(C0_DIR)/scan_group.tcl
+$(c0_results)/3_4_place_resized.odb: $(POST_RESIZE_TCL)
+$(c0_results)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/clock_hang.tcl $(C0_DIR)/port_clock.tcl

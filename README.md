@@ -18,7 +18,7 @@ runs/signoff.csv holds that run's figures.
 | B0 (`hru_b0`) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
 
 Release 1.2 closes the three checks that left release 1.1 open, and changes neither the RTL nor the A0 flow.
-Every A0 database up to detailed routing equals release 1.1's bit for bit, and so do the slack, power and drop figures.
+The A0 databases at detailed placement and after the clock tree equal release 1.1's bit for bit, and so do the router's log, the slack, power and drop figures. The routed database can differ in its bytes between runs whose logs are equal (runs/release_1_2.rst).
 
 The limits now take each SRAM at its own Liberty power on the workload, about 5 mW, and add nothing to it.
 That is above the 1.5 mW per SRAM of the specification, so a drop within 3% at the Liberty power is within it at 1.5 mW too.
