@@ -13,21 +13,27 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/c0_flow.sdc
 export HRU_FLOW_SDC = $(SDC_FILE)
 
 # Placement
-# The scan chains take their flops gate by gate.
+# The select registers stay in the select guide, and the scan chains take
+# their flops gate by gate.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(C0_DIR)/placement_guides.tcl
 export POST_GLOBAL_PLACE_TCL = $(C0_DIR)/post_global_place.tcl
 
 # Clock tree
 # The leaves of the input port registers are hung ahead of the flops' mean,
-# so that their inputs meet hold by arrival rather than by buffers.
+# so that their inputs meet hold by arrival rather than by buffers. The
+# allocation registers then launch the SRAM write data that much earlier, so
+# the SRAMs lead by as much again as in A0.
 export POST_CTS_TCL = $(C0_DIR)/cts_post.tcl
 export PORT_CLOCK_LEAD = 35
+export PORT_CLOCK_LEAD_MAX = 50
+export SRAM_CLOCK_LEAD = 75
 
 # Hook scripts are inputs of their stages
 c0_results = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 $(c0_results)/1_2_yosys.v: $(SYNTH_SCRIPT) $(VERILOG_FILES)
 $(c0_results)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(LAYER_PARASITICS_FILE)
 $(c0_results)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
-$(c0_results)/3_1_place_gp_skip_io.odb: $(PRE_GLOBAL_PLACE_SKIP_IO_TCL)
-$(c0_results)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/post_global_place.tcl $(FLOW_DIR)/spare_cells.tcl $(FLOW_DIR)/scan_stitch.tcl $(C0_DIR)/scan_group.tcl
+$(c0_results)/3_1_place_gp_skip_io.odb: $(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(FLOW_DIR)/placement_guides.tcl
+$(c0_results)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/post_global_place.tcl $(FLOW_DIR)/spare_cells.tcl $(FLOW_DIR)/scan_stitch.tcl $(C0_DIR)/scan_group.tcl $(C0_DIR)/select_registers.tcl
 $(c0_results)/3_4_place_resized.odb: $(POST_RESIZE_TCL)
 $(c0_results)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/clock_hang.tcl $(C0_DIR)/port_clock.tcl

@@ -8,22 +8,18 @@
 # the mean.
 set lead $::env(PORT_CLOCK_LEAD)
 
-# Return the input port behind a flop's data pin, through one buffer at most
+# Return the input port behind a flop's data pin, through buffers and inverters
 proc data_port {inst} {
   set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} {
-    return ""
-  }
-  if {[llength [$net getBTerms]] > 0} {
-    return [[lindex [$net getBTerms] 0] getName]
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    return ""
-  }
-  set input [[[$driver getInst] findITerm A] getNet]
-  if {$input ne "NULL" && [llength [$input getBTerms]] > 0} {
-    return [[lindex [$input getBTerms] 0] getName]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
   return ""
 }
@@ -69,21 +65,47 @@ proc leaf_mean {registers} {
   return [expr {$sum / [llength $registers]}]
 }
 
-# Move each leaf to an earlier net, then once more on the measured arrivals
+# Return the nets above a leaf buffer, nearest first
+proc tree_nets_above {buffer} {
+  set nets {}
+  set driver [tree_driver [[$buffer findITerm A] getNet]]
+  while {$driver ne ""} {
+    set net [[$driver findITerm A] getNet]
+    lappend nets [list $net [arrival $driver A]]
+    set driver [tree_driver $net]
+  }
+  return $nets
+}
+
+# Move each leaf up its own branch
+# Each step up saves a tree buffer's delay. The leaf takes the net above it
+# whose arrival best matches the goal, and a second pass corrects by the
+# arrival measured after the first. No leaf may lead by more than
+# PORT_CLOCK_LEAD_MAX, because port registers must stay within 5% of the
+# period of the mean.
 set goal [expr {$flop_mean - $lead}]
+set earliest [expr {$flop_mean - $::env(PORT_CLOCK_LEAD_MAX)}]
 foreach pass {1 2} {
   foreach leaf $port_leaves {
     lassign $leaf buffer registers
-    set shift [expr {[leaf_mean $registers] - $goal}]
-    if {abs($shift) < 3.0} {
-      continue
-    }
     set input [$buffer findITerm A]
-    set target [expr {[arrival $buffer A] - $shift}]
-    set own [[$buffer findITerm Y] getNet]
-    lassign [best_net $input $target [list $own]] net time distance
-    $input disconnect
-    $input connect $net
+    set mean [leaf_mean $registers]
+    set shift [expr {$mean - $goal}]
+    set now [arrival $buffer A]
+    set best ""
+    set best_error [expr {abs($shift)}]
+    foreach candidate [tree_nets_above $buffer] {
+      lassign $candidate net time
+      set error [expr {abs($shift - ($now - $time))}]
+      if {$mean - ($now - $time) >= $earliest && $error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best ne ""} {
+      $input disconnect
+      $input connect $best
+    }
   }
   estimate_parasitics -placement
   set sum 0.0

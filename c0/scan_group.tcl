@@ -85,7 +85,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous $group
     lappend keyed [list [dict get $rank $group] $flop]
   }
-  set ordered [lmap entry [lsort -integer -index 0 -stable $keyed] {lindex $entry 1}]
+  set ordered [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
   incr steps_after [dict size $rank]
 
   # Stitch again in the new order

@@ -254,3 +254,77 @@ Each cluster holds NAND2, NOR2, AOI22, MUX2 and inverter cells and two scan flop
 ASAP7 has no MUX2 cell, so the MUX2 spare is an AO22x1 with an INVx1 on its select, placed together.
 It counts as one MUX2 in the spare report and as two gates against the B0 budget.
 Further clusters lie near the output clock gates, the restore-valid logic, the control register and the loop-count repair, for the B0 metal-only change.
+
+Revision C0
+-----------
+
+C0 is an all-layer revision with B0's function.
+It recovers clock power by gating register banks that are idle in most cycles, and it removes hold-repair cells at their cause.
+A0 and B0 stay buildable exactly as released, so C0 has its own RTL patch on the B0 sources, its own flow settings, don't-use list and hook scripts, and its own sign-off configuration under the same limits.
+Its bench is B0's bench, unchanged, and every pin behaves as B0's interface specification says.
+
+Power on the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+On A0, the standard cells draw 30.99 mW of the 90.70 mW that the sign-off measures on the workload at TT.
+An estimate on A0's database after the clock tree, with placement wires and the workload's activity from the sign-off's gate-level run (``c0/placed_power.tcl``), gives the same split within 0.1 mW a group (runs/c0_measure.rst), so ideas are judged there before routing.
+
+Clock gates
+~~~~~~~~~~~
+
+Each new gate is an ``hru_clock_gate`` beside its registers, with ``scan_en`` on its test enable.
+No enable depends on this cycle's select or squash, so the select and squash loop keeps its single cycle and no gate's setup enters it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 8 30 28
+
+   * - registers
+     - flops
+     - gates
+     - enable
+     - opens
+   * - age-matrix pairs, in tiles of 8 by 8 entries (66 full tiles of 64 pairs, 12 on the diagonal)
+     - 4,186
+     - 78
+     - an allocation whose entry lies in the tile's row block or column block
+     - the 12 tiles of one block on an allocation, about 17% of the pairs
+   * - entry ``branches``, ``pending_slot``, ``pending_taken``, ``pending_hash``
+     - 1,564
+     - 92
+     - the entry's own allocation decode or its intake mispredict
+     - on an allocation or a mispredict of that entry
+
+A pair flop loads only when one of its two entries is allocated, so its tile's gate opens on an allocation in either of the tile's blocks and the flop's own enable still decides.
+The mispredict fields of an entry are read only in the cycle after its mispredict, when the select can name the entry.
+They therefore load whenever the entry's gate opens and keep a stale value in between, which nothing reads.
+None of the gated registers has a reset.
+
+These stay on the free clock: ``valid``, ``live`` and ``resolved``, whose next state depends on the select and squash; the band copies of the qualified mispredicts, loaded from the select's result every cycle; the select and squash registers; the intake and allocation port registers, which take new data in most cycles of the workload; and the fill stages, which pass data every cycle as the interface specification requires.
+
+On the workload, C0's estimate after the clock tree draws 19.8 mW in its standard cells against A0's 30.9 mW by the same estimate (runs/c0_cts_first.rst).
+The age matrix falls from 4.9 to 1.2 mW, the entry table from 2.7 to 1.1 mW and the clock tree buffers from 11.5 to 6.9 mW.
+
+Hold at its cause
+~~~~~~~~~~~~~~~~~
+
+In A0, 86% of the 5,289 hold cells of the clock tree stage sit on the input ports (runs/c0_measure.rst).
+An input counts from the mean clock arrival with a minimum delay of 0 ps, and its register is clocked at that mean, so the input buffer and wire alone must cover the uncertainty, the repair margin, the flop's hold time and the derate.
+Each class is removed where it arises.
+
+=====================================  ==================================================================================================
+class                                  fix in C0
+=====================================  ==================================================================================================
+input port registers                   each leaf of the tree whose loads are mostly port registers is hung from an earlier tree net, so
+                                       that its registers lead the flops' mean by 35 ps at SS (``PORT_CLOCK_LEAD``), within the 5% of
+                                       the period by which a port register may differ from the mean
+SRAM write data                        the SRAMs lead the mean by 75 ps (``SRAM_CLOCK_LEAD``), 40 ps as in A0 plus the 35 ps by which
+                                       the allocation registers that write them now lead
+shift paths                            each chain takes its flops gate by gate, because a step between two gated branches needs
+                                       hold cells and the gates multiply such steps
+internal paths                         left to repair, with the kit's hold cells ``HB1xp67`` to ``HB4xp67`` freed from the clock tree
+                                       stage on
+=====================================  ==================================================================================================
+
+The minimum port delays stay 0 ps, and the hold uncertainty stays 8 ps at SS and FF.
+C0's don't-use list bars the hold cells up to placement, so that no port or slew buffer becomes a delay cell, and frees them for hold repair.

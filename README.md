@@ -110,6 +110,26 @@ Each column comes from the release run of its release.
 | static IR drop | 3% per rail | 2.36% on VDD, 1.68% on VSS, by the project's own drop check | 2.37% and 1.68% by the sign-off's drop check on the same block (runs/power_ir_1_1.rst) | 2.37% and 1.68% by the sign-off's drop check, with each SRAM at its Liberty power | check ir |
 | verdict | SIGNOFF PASS | SIGNOFF FAIL | SIGNOFF OPEN: open equiv, power, ir | SIGNOFF PASS | `signoff run signoff/hru_b0.toml` |
 
+## Revision C0, in progress
+
+C0 is an all-layer revision with B0's function that recovers clock power and hold-repair area (see the plan, Revision C0).
+`make c0-sources` applies `c0/rtl.patch` to the B0 sources, and C0 has its own flow settings (`c0/config.mk`), don't-use list, hooks and sign-off configuration (`signoff/hru_c0.toml`) under the same limits, so A0 and B0 build as released.
+C0 is not yet routed or signed off, so release 1.3 is not made.
+
+| figure | A0, release 1.2 | C0 target | C0 so far |
+|---|---|---|---|
+| standard-cell power at TT | 30.99 mW (sign-off); 30.9 mW (estimate after the clock tree) | at most 24.8 mW | 19.8 mW, estimate after the clock tree (runs/c0_cts_first.rst, run 1) |
+| hold-repair cells after the clock tree | 5,289 `BUFx2`, 385.6 um2 | area at most half of A0's routed hold-repair area | 5,425 `HB4xp67`, 553.6 um2 (run 1); see runs/c0_cts_first.rst for the later runs |
+| standard-cell area | 9,260.4 um2 (routed) | at most A0's | 9,247.1 um2 after the clock tree (run 1) |
+| setup at SS, hold at SS and FF | +3.1 ps, +1.9 ps (sign-off) | 0 ps or better | 0 and +7.5 ps on placement wires after the clock tree (run 1) |
+| SRAM group power | 59.71 mW | not above A0's | 59.70 mW, estimate (run 1) |
+
+The C0 bench is B0's bench, unchanged, and all its twelve runs pass on the C0 RTL.
+Of its 53 mutants, 49 are caught, 3 are proved equivalent and 1 survives, the same register front-end survivor as in A0.
+Two of the equivalent ones only open a gate more often: an entry gate's allocation decode held high, and an age-matrix block decode held high.
+They change power and not function, so the bench cannot catch them.
+The mutant that holds an entry gate's enable low, which closes the gate when its registers must load, is caught by `test=meet`.
+
 ## Spare cells
 
 ASAP7 has no MUX2 cell, so the MUX2 spare of each cluster is an AO22x1 with an INVx1 on its select, placed together.
@@ -138,7 +158,7 @@ Also open:
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off of the lock, the design description, the testbench, coverage and mutants, the flow through placement with its checks, the early sign-off of the placed block, and the project's own checks on the placed block and on their bad inputs |
+| `bash .ci/run` | the test command: sign-off of the lock, the design description, the testbench, coverage and mutants for A0 and for C0, the A0 flow through placement with its checks, the early sign-off of the placed A0 block and of the C0 synthesis, and the project's own checks on the placed block and on their bad inputs |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages in `build/flow`, each restarting from the previous stage's database |
 | `make eco-timing` | the sign-off's extraction of the routed block, Vt swaps on its failing setup paths against it, and the block's final stage and GDS again, in the flow variant `eco` |
 | `make views` | the hand-off views in `build/views`: `hru.gds`, the abstract `hru.lef`, Liberty and SPEF at the slow, typical and fast corners, the netlist `hru.v` and the constraints `hru.sdc` |
@@ -155,7 +175,9 @@ Also open:
 | `make final-picture` | pictures of the routed block: M2 to M4, and the power grid on M7 to M9 |
 | `make path-picture`, `drop-maps` | the worst setup path of the select loop at SS drawn over the final A0 block, and the drop map of each rail of both revisions from the sign-off's terminal voltages, in mV |
 | `make pictures` | every picture of both blocks after `make signoff`, the layouts reduced to 64 colours in `build/pictures` (needs ImageMagick) |
-| `signoff run signoff/hru.toml`, `signoff/hru_b0.toml` | the whole sign-off of A0 or B0 (B0 once its block is built) |
+| `make c0-sources`, `c0-bench` | the C0 RTL, patched from `c0/rtl.patch` onto the B0 sources in `build/c0/src`, and the runs of the B0 bench on it |
+| `make c0-synth`, `c0-place`, `c0-cts` | the C0 flow stages in `build/flow` under the name `hru_c0`, with C0's settings, hooks and don't-use list (`C0_WORK` moves them to another folder) |
+| `signoff run signoff/hru.toml`, `signoff/hru_b0.toml`, `signoff/hru_c0.toml` | the whole sign-off of A0, B0 or C0 (B0 and C0 once their blocks are built) |
 
 `build/` holds every generated file and is not part of the repository.
 
@@ -174,7 +196,7 @@ The abstract blocks every layer over the whole block, M8 and M9 included.
 
 | document | contents |
 |---|---|
-| `doc/plan.rst` | the implementation plan: units, pipeline, clocks, sizing, floorplan, estimates and margins, the power grid from its drop budget, clock tree, scan and spare cells |
+| `doc/plan.rst` | the implementation plan: units, pipeline, clocks, sizing, floorplan, estimates and margins, the power grid from its drop budget, clock tree, scan and spare cells, and revision C0 |
 | `doc/interface.rst` | the interface specification: every port and register, the handshakes, the outcome wherever requests meet, and the B0 revision |
 | `doc/design_review.rst` | the review of the plan, each finding with its fix and the test or run that covers it |
 | `doc/integration.rst` | notes for the level above, for both revisions: clocks, resets, port budgets, the supply and its bump model, scan, the B0 differences and what the views leave out |
