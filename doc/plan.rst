@@ -302,7 +302,7 @@ None of the gated registers has a reset.
 
 These stay on the free clock: ``valid``, ``live`` and ``resolved``, whose next state depends on the select and squash; the band copies of the qualified mispredicts, loaded from the select's result every cycle; the select and squash registers; the intake and allocation port registers, which take new data in most cycles of the workload; and the fill stages, which pass data every cycle as the interface specification requires.
 
-On the workload, C0's estimate after the clock tree draws 19.8 mW in its standard cells against A0's 30.9 mW by the same estimate (runs/c0_cts_first.rst).
+On the workload, C0's estimate after the clock tree draws 19.8 mW in its standard cells against A0's 30.9 mW by the same estimate (runs/c0_cts_first.rst, run 1).
 The age matrix falls from 4.9 to 1.2 mW, the entry table from 2.7 to 1.1 mW and the clock tree buffers from 11.5 to 6.9 mW.
 
 Hold at its cause
@@ -328,3 +328,5 @@ internal paths                         left to repair, with the kit's hold cells
 
 The minimum port delays stay 0 ps, and the hold uncertainty stays 8 ps at SS and FF.
 C0's don't-use list bars the hold cells up to placement, so that no port or slew buffer becomes a delay cell, and frees them for hold repair.
+
+The first trial of these fixes (runs/c0_cts_first.rst, run 2) cut the shift-path cells from 2,825 to 417, but the two leads were not reached, because the tree's levels near the edges are 40 to 110 ps apart.

@@ -43,4 +43,5 @@ release_1_2        make signoff, clean checkout, A0     +3.1 (sign-off)    0    
 release_1_2 (B0)   same run, B0 ECO and sign-off        +3.1 (sign-off)    0          +1.9       not run   0        as release_1_0                2.37 / 1.68
 c0_measure         A0 rebuild of e6740a0, clock tree    0 (flow)           0          +6.2       not run   not run  12,224 (51%)                  not run
 c0_cts_first       C0 run 1, clock tree, gates only     0 (flow)           0          +7.5       not run   not run  12,231 (51%)                  not run
+c0_cts_first       C0 run 2, clock tree, hold causes    -9.3 (flow)        -0.009     -0.9       not run   not run  12,232 (51%)                  not run
 =================  ===================================  =================  =========  =========  ========  =======  ============================  =============

@@ -116,13 +116,17 @@ C0 is an all-layer revision with B0's function that recovers clock power and hol
 `make c0-sources` applies `c0/rtl.patch` to the B0 sources, and C0 has its own flow settings (`c0/config.mk`), don't-use list, hooks and sign-off configuration (`signoff/hru_c0.toml`) under the same limits, so A0 and B0 build as released.
 C0 is not yet routed or signed off, so release 1.3 is not made.
 
-| figure | A0, release 1.2 | C0 target | C0 so far |
+| figure | A0, release 1.2 | C0 target | C0 so far, after the clock tree (runs/c0_cts_first.rst, run 2) |
 |---|---|---|---|
-| standard-cell power at TT | 30.99 mW (sign-off); 30.9 mW (estimate after the clock tree) | at most 24.8 mW | 19.8 mW, estimate after the clock tree (runs/c0_cts_first.rst, run 1) |
-| hold-repair cells after the clock tree | 5,289 `BUFx2`, 385.6 um2 | area at most half of A0's routed hold-repair area | 5,425 `HB4xp67`, 553.6 um2 (run 1); see runs/c0_cts_first.rst for the later runs |
-| standard-cell area | 9,260.4 um2 (routed) | at most A0's | 9,247.1 um2 after the clock tree (run 1) |
-| setup at SS, hold at SS and FF | +3.1 ps, +1.9 ps (sign-off) | 0 ps or better | 0 and +7.5 ps on placement wires after the clock tree (run 1) |
-| SRAM group power | 59.71 mW | not above A0's | 59.70 mW, estimate (run 1) |
+| standard-cell power at TT | 30.99 mW (sign-off); 30.9 mW (estimate after the clock tree) | at most 24.8 mW | 19.9 mW, estimate |
+| hold-repair cells | 5,289 `BUFx2`, 385.6 um2 after the clock tree; the routed count not yet taken | area at most half of A0's routed hold-repair area | 2,159 `HB4xp67`, 220.3 um2 (57% of A0's area after the tree) |
+| standard-cell area | 9,260.4 um2 (routed) | at most A0's | 8,917.0 um2 |
+| setup at SS, hold at SS and FF | +3.1 ps, +1.9 ps (sign-off) | 0 ps or better | -9.3 ps and -0.9 ps on placement wires (one endpoint each) |
+| SRAM group power | 59.71 mW | not above A0's | 59.70 mW, estimate |
+
+The estimates use `c0/placed_power.tcl` after the clock tree, with the workload's activity, and agree with the sign-off to 0.1 mW a group on A0 (runs/c0_measure.rst).
+The gates met the power target before routing.
+The hold area is not yet within half of A0's: the port registers and the SRAMs were meant to lead the flops' mean, but the tree's coarse levels kept them at or after it, and 1,705 of the 2,159 cells still sit on the input ports and the SRAM write data.
 
 The C0 bench is B0's bench, unchanged, and all its twelve runs pass on the C0 RTL.
 Of its 53 mutants, 49 are caught, 3 are proved equivalent and 1 survives, the same register front-end survivor as in A0.
@@ -145,6 +149,9 @@ The spare report counts the pair as one MUX2, and a metal-only change counts it 
 
 Also open:
 
+- C0 is placed and clocked only. Its routing, its whole sign-off in `func` and `shift` at SS, TT and FF, its own checks, hand-off views and its sections in the integration notes and the interface specification are still to come, and so is release 1.3. No C0 figure is a sign-off figure yet.
+- C0's hold-cell area after the clock tree is 57% of A0's, against a target of half of A0's routed area. The port registers' and SRAMs' leads were not reached (runs/c0_cts_first.rst, run 2), and the C0 block still misses setup by 9.3 ps and hold by 0.9 ps on placement wires.
+- `c0/cts_post.tcl` repeats the repair lines of `flow/cts_post.tcl`, because A0's hook must stay as released.
 - CI time. The whole of CI took 55 minutes on commit `00da2b9` (its flow step 3,192 s at eight threads, with an empty HOME, on the present machine), against an aim of 20 minutes, and the global placement stage alone took 2,450 s in the clean run of commit `da4deea`. It runs mostly on one thread, and by a trial that stopped its routability passes at a congestion of 1.20 (runs/place_rc_target.rst), about 1,900 s of it lies outside the placer's iterations, in its two timing-driven repairs and its congestion estimates. That trial saved 2 minutes, and any change to global placement gives another A0 block to route and close, so none was made. Two later trials (runs/ci_place_modes.rst) placed for CI with the placer's timing-driven and routability-driven modes off, and with the routability mode alone off: the first placed in 43 s but left its resize stage 3,034 s, 260 s more for the two stages than the committed settings; the second took as long as the committed settings. The time is in `repair_design`, inside the timing-driven passes or after them, and neither change was made.
 - The B0 reroute can leave a marker that its router does not report: on the flow's gcd block, with every fifth net rerouted, it leaves one corner spacing within a rerouted net (runs/b0_held_copies.rst). The B0 block had none in the sign-off's routing check, and only that check and the DRC deck judge it.
 - One mutant survives the bench: in the register front end, a fault that changes an access only if the requester changes the address after the accepting edge and before `reg_ack`, which the handshake forbids (see the interface specification, Register handshake).
