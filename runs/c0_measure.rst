@@ -3,6 +3,7 @@ A0 power, flops and hold buffers, before C0
 
 These figures are taken on the A0 block of release 1.2, rebuilt from commit ``e6740a0`` by ``make signoff NUM_CORES=8`` in a clean clone.
 The rebuild matched release 1.2 by checksum at synthesis (netlist ``96074e1a``), detailed placement (``5da1daafcf21137b1c48``) and after the clock tree (``af92b684e7b20d0d3f3c``), so the database after the clock tree is release 1.2's own.
+Its detailed routing, 2 h 25 min at eight threads beside the C0 runs, gave the release 1.2 router log: 45,340 markers in the first pass, none after the last, 984,131 vias and 911,118 um of wire.
 
 Power by group and by unit
 --------------------------
