@@ -115,3 +115,11 @@ The standard-cell power estimate is 19.9 mW against the target of 24.8 mW.
 
 Next, the taps of the port leaves and of the SRAMs need a finer step than the tree's levels, for example a dedicated buffer from a nearby mid-level net sized to the lead, rather than a move up the branch.
 Neither run was routed.
+
+Run 3: SRAM lead back to 40 ps
+------------------------------
+
+Run 2 fed the SRAM clock buffers from tree nets up to 90 um away, because the 75 ps lead asked for an earlier net than any nearby.
+A third clock tree on run 2's placement, with ``SRAM_CLOCK_LEAD=40`` on the command line and all else equal, fed them from nets 6 to 54 um away.
+It inserted 2,460 hold cells (251.0 um2) against run 2's 2,159 (220.3 um2), with setup at -0.8 ps and hold at +8.4 ps on placement wires, so the 75 ps setting stays.
+Its cells were not classed by endpoint before this record was written.
