@@ -99,4 +99,6 @@ An input counts from the mean clock arrival with a minimum delay of 0 ps, and th
 At FF the capture then lies 34 ps after the reference on the derated arrivals, with no common path credited, and the input buffer and wire bring only 35 ps against that gap, the 8 ps of uncertainty and the 10 ps repair margin.
 The SRAM write data need the SRAMs' 50 ps hold time, which their 40 ps clock lead and the common clock path cover only in part.
 The shift paths step between leaves whose arrivals spread by 64 ps.
-The count and area of the routed block's hold cells are given in the C0 records.
+On the final A0 block (the ECO variant, timed on the sign-off's SS and FF extraction, where the script's worst hold slack at FF is +1.92 ps against the sign-off's +1.925 ps), the hold cells number 5,818 ``BUFx2``, 424.13 um2, 4.6% of the standard-cell area.
+Global routing kept 529 of them beyond the clock tree's 5,289.
+Ports hold 4,820 (353.2 um2 with the scan and register inputs), SRAM write data 652 and shift paths 302, so C0's target, half of A0's routed hold area, is 212 um2.

@@ -44,13 +44,11 @@ set dbu [$block getDbUnitsPerMicron]
 set spef_slow [setting SPEF_SLOW ""]
 set spef_fast [setting SPEF_FAST ""]
 if {$spef_slow ne "" && $spef_fast ne ""} {
-  # The sign-off writes a flat layout's SPEF with | as its divider, because a
-  # slash is part of the instance names, so the reader must use it too.
-  foreach {corner file} [list slow $spef_slow fast $spef_fast] {
-    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $file] 1]
-    read_spef -corner $corner $file
-    sta::set_path_divider /
-  }
+  # Read the SPEF as the flow's Vt swap stage does, with the network's own
+  # divider. With the file's divider (|) in force, the clock nets whose names
+  # hold an escaped slash are not found and stay without parasitics.
+  read_spef -corner slow $spef_slow
+  read_spef -corner fast $spef_fast
   report_parasitic_annotation
   set parasitics "the SPEF files $spef_slow and $spef_fast"
 } else {
@@ -178,6 +176,7 @@ puts "hold_classes: [llength $chains] chains"
 # followed to the endpoint of the worst hold path through it.
 set endpoints [dict create]
 set through 0
+set unfollowed 0
 foreach chain $chains {
   lassign $chain name buffers ends
   foreach entry $ends {
@@ -188,14 +187,18 @@ foreach chain $chains {
     }
     incr through
     set pin [get_pins $pin_name]
-    foreach path_end [find_timing_paths -path_delay min -scenes fast -through $pin -group_path_count 1 -endpoint_path_count 1] {
+    set path_ends [find_timing_paths -path_delay min -scenes fast -through $pin -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $path_ends] == 0} {
+      incr unfollowed
+    }
+    foreach path_end $path_ends {
       set pin_name [get_full_name [$path_end pin]]
       dict set endpoints $pin_name 1
       lappend ::followed([lindex $entry 0]) $pin_name
     }
   }
 }
-puts "hold_classes: [dict size $endpoints] endpoints, $through chain ends on gates followed to their endpoints"
+puts "hold_classes: [dict size $endpoints] endpoints, $through chain ends on gates followed to their endpoints, $unfollowed with no hold path"
 
 # Return the class of a hold path
 proc path_class {start_pin end_pin} {
@@ -487,21 +490,22 @@ foreach class $order {
 # Write the chains
 if {$chain_table ne ""} {
   set out [open $chain_table w]
-  puts $out "chain\tclass\tbuffers\tarea_um2\tendpoint\tstart\tslack_ff_ps\tslack_ss_ps"
+  puts $out "chain\tclass\tbuffers\tarea_um2\tendpoint\tstart\tslack_ff_ps\tchain_ff_ps\tslack_ss_ps\tchain_ss_ps"
   dict for {class class_chains} $classes {
     foreach chain $class_chains {
       lassign $chain name buffers area worst
       set start ""
-      set slack_fast ""
-      set slack_slow ""
-      if {$worst ne ""} {
-        set start [dict get $timing fast $worst start]
-        set slack_fast [cell [dict get $timing fast $worst slack] 2]
-        if {[dict exists $timing slow $worst]} {
-          set slack_slow [cell [dict get $timing slow $worst slack] 2]
+      set figures {}
+      foreach scene {fast slow} {
+        if {$worst eq "" || ![dict exists $timing $scene $worst]} {
+          lappend figures "" ""
+          continue
         }
+        set entry [dict get $timing $scene $worst]
+        set start [dict get $timing fast $worst start]
+        lappend figures [cell [dict get $entry slack] 2] [cell [chain_delay [dict get $entry points] $buffers] 2]
       }
-      puts $out [join [list $name $class [llength $buffers] [format %.3f $area] $worst $start $slack_fast $slack_slow] \t]
+      puts $out [join [list $name $class [llength $buffers] [format %.3f $area] $worst $start {*}$figures] \t]
     }
   }
   close $out

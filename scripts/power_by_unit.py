@@ -50,7 +50,7 @@ def number(text, where):
         value = float(text)
     except ValueError:
         fail(f"{where}: '{text}' is not a number")
-    if math.isnan(value) or math.isinf(value) or value < 0:
+    if math.isnan(value) or math.isinf(value):
         fail(f"{where}: '{text}' is not a power")
     return value
 
@@ -73,7 +73,11 @@ def read_instances(path):
         name, cell = fields[0], fields[1]
         if name in instances:
             fail(f"{where}: instance {name} is listed twice")
+        # Liberty's internal power tables may go slightly negative, so only a
+        # negative total is refused.
         internal, switching, leakage, total = (number(text, where) for text in fields[2:])
+        if total < 0:
+            fail(f"{where}: {name} has a negative total power")
         if abs(internal + switching + leakage - total) > 1e-9 + 1e-6 * total:
             fail(f"{where}: the parts of {name} do not add up to its total")
         instances[name] = {"cell": cell, "internal": internal, "switching": switching, "leakage": leakage,
@@ -112,11 +116,15 @@ def unit_of(name, cell):
     # Hold buffers get their own row wherever the resizer put them
     if HOLD_BUFFER.search(name):
         return "hold buffers"
-    if "/" in name:
-        return name.split("/", 1)[0]
+
+    # Name a gated tree's buffers by their stem, though their names hold the
+    # slash of the net they were named after
+    stem = name.split("/", 1)[0]
     for label, pattern in TOP_BY_NAME:
-        if pattern.search(name):
+        if pattern.search(stem if "/" in name else name):
             return f"top: {label}"
+    if "/" in name:
+        return stem
     for label, pattern in TOP_BY_MASTER:
         if pattern.search(cell):
             return f"top: {label}"

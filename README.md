@@ -119,7 +119,7 @@ C0 is not yet routed or signed off, so release 1.3 is not made.
 | figure | A0, release 1.2 | C0 target | C0 so far, after the clock tree (runs/c0_cts_first.rst, run 2) |
 |---|---|---|---|
 | standard-cell power at TT | 30.99 mW (sign-off); 30.9 mW (estimate after the clock tree) | at most 24.8 mW | 19.9 mW, estimate |
-| hold-repair cells | 5,289 `BUFx2`, 385.6 um2 after the clock tree; the routed count not yet taken | area at most half of A0's routed hold-repair area | 2,159 `HB4xp67`, 220.3 um2 (57% of A0's area after the tree) |
+| hold-repair cells | 5,818 `BUFx2`, 424.1 um2 routed (5,289, 385.6 um2 after the clock tree) | area at most 212 um2, half of A0's routed area | 2,159 `HB4xp67`, 220.3 um2 (57% of A0's area after the tree) |
 | standard-cell area | 9,260.4 um2 (routed) | at most A0's | 8,917.0 um2 |
 | setup at SS, hold at SS and FF | +3.1 ps, +1.9 ps (sign-off) | 0 ps or better | -9.3 ps and -0.9 ps on placement wires (one endpoint each) |
 | SRAM group power | 59.71 mW | not above A0's | 59.70 mW, estimate |
