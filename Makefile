@@ -179,14 +179,15 @@ own_checks := xcheck xcheck-selftest check-vt-mix check-vt-mix-selftest \
 	check-spares check-spares-selftest check-utilization check-utilization-selftest \
 	scan-shift scan-shift-selftest check-floorplan check-floorplan-selftest clock-report
 
+own_checks_dir ?= build/own_checks
 own-checks:
-	@mkdir -p build/own_checks; failed=""; \
+	@mkdir -p $(own_checks_dir); failed=""; \
 	for check in $(own_checks); do \
 		echo "=== $$check"; \
-		if $(MAKE) --no-print-directory $$check > build/own_checks/$$check.log 2>&1; then \
-			tail -n 2 build/own_checks/$$check.log; echo "PASS $$check"; \
+		if $(MAKE) --no-print-directory $$check > $(own_checks_dir)/$$check.log 2>&1; then \
+			tail -n 2 $(own_checks_dir)/$$check.log; echo "PASS $$check"; \
 		else \
-			tail -n 5 build/own_checks/$$check.log; echo "FAIL $$check (build/own_checks/$$check.log)"; failed="$$failed $$check"; \
+			tail -n 5 $(own_checks_dir)/$$check.log; echo "FAIL $$check ($(own_checks_dir)/$$check.log)"; failed="$$failed $$check"; \
 		fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \

@@ -51,3 +51,43 @@ c0-place: c0-synth
 
 c0-cts: c0-place
 	$(c0_orfs) DONT_USE_CELLS='$(c0_hold_dont_use)' cts
+
+# Routing and the finished block
+# The hold cells stay free, since global routing repairs hold again.
+.PHONY: c0-grt c0-route c0-finish
+
+c0-grt: c0-cts
+	$(c0_orfs) DONT_USE_CELLS='$(c0_hold_dont_use)' grt
+
+c0-route: c0-grt
+	$(c0_orfs) DONT_USE_CELLS='$(c0_hold_dont_use)' route
+
+c0-finish: c0-route
+	$(c0_orfs) DONT_USE_CELLS='$(c0_hold_dont_use)' finish
+
+# Hand-off views, own checks and sign-off of the finished C0 block
+c0_final := $(C0_WORK)/results/asap7/hru_c0/base
+c0_views_dir ?= build/views_c0
+c0_own_checks := check-vt-mix check-spares check-utilization scan-shift check-floorplan
+
+.PHONY: views-c0 own-checks-c0 signoff-c0
+
+# Write them with the A0 recipes, on C0's constraints (B0's)
+views-c0:
+	$(MAKE) --no-print-directory views views_dir=$(c0_views_dir) views_odb=$(c0_final)/6_final.odb \
+		views_gds=$(c0_final)/6_final.gds HRU_REVISION_SDC=$(CURDIR)/constraints/b0.sdc
+
+# A0's own checks of the finished block, on C0's databases
+own-checks-c0:
+	$(MAKE) --no-print-directory own-checks own_checks='$(c0_own_checks)' own_checks_dir=build/own_checks_c0 \
+		final=$(c0_final) results=$(c0_final)
+
+# C0 from its sources to the sign-off, after A0's and B0's
+# Its detailed routing takes about 30 GB, so it runs alone.
+signoff-c0:
+	$(MAKE) c0-finish
+	$(MAKE) views-c0
+	@status=0; \
+	$(MAKE) own-checks-c0 || status=1; \
+	signoff run signoff/hru_c0.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status

@@ -315,18 +315,23 @@ Each class is removed where it arises.
 =====================================  ==================================================================================================
 class                                  fix in C0
 =====================================  ==================================================================================================
-input port registers                   each leaf of the tree whose loads are mostly port registers is hung from an earlier tree net, so
-                                       that its registers lead the flops' mean by 35 ps at SS (``PORT_CLOCK_LEAD``), within the 5% of
-                                       the period by which a port register may differ from the mean
-SRAM write data                        the SRAMs lead the mean by 75 ps (``SRAM_CLOCK_LEAD``), 40 ps as in A0 plus the 35 ps by which
-                                       the allocation registers that write them now lead
+input port registers                   the registers that take an input port straight into their data pin get a tree of their own,
+                                       whose root a tap buffer feeds from the register tree net point whose arrival brings them 40 ps
+                                       ahead of the registers' mean at SS (``PORT_CLOCK_LEAD``), within the 5% of the period by which a
+                                       port register may differ from the mean
+SRAM write data                        each SRAM's clock buffer is fed the same way, for 75 ps ahead of the mean (``SRAM_CLOCK_LEAD``),
+                                       40 ps as in A0 plus the lead of the allocation registers that write them
 shift paths                            each chain takes its flops gate by gate, because a step between two gated branches needs
                                        hold cells and the gates multiply such steps
 internal paths                         left to repair, with the kit's hold cells ``HB1xp67`` to ``HB4xp67`` freed from the clock tree
                                        stage on
+every class                            after global routing, each hold cell is sized down to the smallest hold cell that keeps the
+                                       repair's margin
 =====================================  ==================================================================================================
 
 The minimum port delays stay 0 ps, and the hold uncertainty stays 8 ps at SS and FF.
 C0's don't-use list bars the hold cells up to placement, so that no port or slew buffer becomes a delay cell, and frees them for hold repair.
 
-The first trial of these fixes (runs/c0_cts_first.rst, run 2) cut the shift-path cells from 2,825 to 417, but the two leads were not reached, because the tree's levels near the edges are 40 to 110 ps apart.
+The first trial of these fixes (runs/c0_cts_first.rst, run 2) cut the shift-path cells from 2,825 to 417, but the two leads were not reached, because the tree's levels near the edges are 40 to 110 ps apart, and the leaves were then moved up their branches.
+Run 4 reached the port lead with the port registers' own tree, but not the SRAMs', and the count did not fall: at FF the lead is worth about 23 ps, against about 27 ps by which the 5% derates part an early port reference from a late capture, so with the repair's 10 ps margin nearly every port bit keeps one cell.
+Every cell the repair inserts is the kit's largest hold cell, ``HB4xp67``, and sizing each down to what it must give took run 4's 228.6 um2 to 182.3 um2 on placement wires.

@@ -123,3 +123,87 @@ Run 2 fed the SRAM clock buffers from tree nets up to 90 um away, because the 75
 A third clock tree on run 2's placement, with ``SRAM_CLOCK_LEAD=40`` on the command line and all else equal, fed them from nets 6 to 54 um away.
 It inserted 2,460 hold cells (251.0 um2) against run 2's 2,159 (220.3 um2), with setup at -0.8 ps and hold at +8.4 ps on placement wires, so the 75 ps setting stays.
 Its cells were not classed by endpoint before this record was written.
+
+Trials of finer taps on run 2's tree
+------------------------------------
+
+Before run 4, taps were tried in a scratch session on run 2's tree as the tree builder left it (``CTS_SNAPSHOTS=1``, in a build folder of its own), with no repair after them.
+Each of the 135 port leaves, the 12 SRAM buffers and the 182 clock gates got a buffer of its own from whichever register tree net point of any branch fitted its goal.
+They did not converge in four passes: the groups stayed 14 to 25 ps late on average, with single groups swinging between 90 ps early and 140 ps late.
+Three causes were found in the scratch session's reports:
+
+- A0's script hangs the 182 gates on the tree's second and third levels, so that one second-level net carries 42 gate clock pins and 92 to 148 ps of slew, and every tap on such a net slows all the registers below it.
+- Nearly 330 groups all want the few early nets, and a tap or two on each net moves that net's other loads.
+- A tap's delay over a long wire is not linear in its length, so a group that moves far misses its prediction by tens of ps.
+
+Run 4 therefore gives the port registers a tree of their own and taps only 13 groups.
+
+Run 4: the port registers' own tree
+-----------------------------------
+
+The fourth clock tree was built on run 2's placement (the same detailed placement database), with C0's settings at this record's commit.
+Four things changed from run 2, all in C0's own hooks.
+
+- Before the tree (``c0/cts_pre.tcl``), the 1,433 registers that take an input port straight into their data pin, all clocked straight from ``clk``, move to a net of their own, ``clk_ports``, behind a root buffer. The tree builder builds their tree apart from the rest.
+- After the tree, the 29 delay buffers of the tree builder's latency balancing are taken out. The gates are hung again by A0's script, and the port root and the SRAMs by taps, so those buffers only added insertion delay.
+- A0's script then hangs the SRAMs and gates as before, with the port registers' tree hidden from it. ``c0/clock_taps.tcl`` feeds the port root and each SRAM buffer by a tap buffer from the register tree net point whose arrival fits. The goals count from the mean arrival of all of ``clk``'s registers, as the port budgets do: the port registers lead it by 40 ps (``PORT_CLOCK_LEAD``), at most 50, and the SRAMs lead it by 75 ps.
+- The non-default rule (double spacing) comes off the 364 clock nets below the gates. A global routing of run 2's tree ran 30 rounds of overflow removal, then dropped that rule on one gate's root net after another (``tile_clock[46]``, then ``[57]``). It was stopped during its third series of rounds, with no end in sight.
+
+.. code-block:: text
+
+   Clock tree: 1433 input port registers moved to clk_ports
+   Clock tree: 29 delay buffers of the latency balancing taken out
+   Clock tree: 182 clock gates moved, 74 unloaded tree buffers removed
+   Clock taps: pass 4, 3 groups fed anew, 13 taps, tap delay 42.7 + 0.260 ps/um, all registers 421.9 ps, the others 417.2 ps
+   Clock taps: c0_port_clkroot              +4.1 ps from its goal
+   Clock taps: sram_clkbuf_0                -57.0 ps from its goal
+   Clock taps: sram_clkbuf_1                +40.5 ps from its goal
+   Clock tree: non-default rule taken off 364 nets below clock gates
+   [INFO RSZ-0046] Found 2374 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2240 hold buffers.
+   tns max -0.34
+   wns max -0.34
+   worst slack min 8.13
+
+The port registers reached their goal: they lead the mean by 35.9 ps at SS.
+The SRAMs did not. They lie from 57 ps early to 41 ps late against their goal, because a tap that crosses 60 to 120 um to an SRAM misses its linear prediction, and the taps of the twelve SRAMs share early nets.
+
+==========================  ===========  ===========  ===========  ==============  ==============
+class, at FF                run 2        run 4        run 4 um2    run 4 capture   run 4 launch
+==========================  ===========  ===========  ===========  ==============  ==============
+input ``alloc_*``           452          684          69.81        266.6           253.2
+input ``fill_in_*``         724          577          58.89        274.5           253.2
+input ``resolve_*``         90           88           8.98         296.9           253.2
+SRAM write data             439          423          43.17        259.5           232.2
+shift paths                 417          410          41.84        326.4           243.9
+other                       37           58           5.92
+total                       2,159        2,240        228.61
+==========================  ===========  ===========  ===========  ==============  ==============
+
+Run 4 ended with 2,240 hold cells (228.61 um2), no fewer than run 2's 2,159 (220.32 um2).
+The lead is worth about 23 ps at FF, where the tree's delays are 0.6 times those at SS, and the 5% derates part the port's early reference (253.2 ps) from a register's late capture by about 27 ps.
+So a port register still captures 13 ps after its early reference at FF, and with the repair's margin of 10 ps (``HOLD_SLACK_MARGIN``) nearly every port bit keeps one cell.
+Clearing the ports at FF would take a lead of about 52 ps at SS, beyond the 5% window of the port registers unless they were listed as clocked apart, and the allocation registers would then ask the SRAMs to lead by about 115 ps.
+
+====================================  ============  ============
+figure                                run 2         run 4
+====================================  ============  ============
+standard cells, mW                    19.9          19.9
+clock group, mW                       7.43          7.28
+sequential group, mW                  6.79          6.82
+combinational group, mW               5.72          5.76
+clock tree buffers, mW                7.28          7.00
+standard cells less tap cells, um2    8,957.4       8,964.0
+setup WNS / hold (flow), ps           -9.3 / -0.9   -0.34 / +8.1
+====================================  ============  ============
+
+The power figures are the estimate of ``c0/placed_power.tcl`` on each database after the tree, with the workload's activity from the sign-off's gate-level run of that database.
+The area here leaves out only tap cells; A0's database after the tree counts 9,128.9 um2 on that count (the area rows of the tables above are each 40.4 um2 lower in every column, by a count that left out more).
+
+Hold cells sized down
+---------------------
+
+Every one of run 4's hold cells is ``HB4xp67`` (0.102 um2), the kit's largest hold cell, though most chains need only 10 to 25 ps at FF.
+``c0/hold_cells.tcl`` tries each as ``HB1xp67`` (0.058 um2), ``HB2xp67`` and ``HB3xp67`` in that order, and keeps the first whose worst hold slack through it stays at the 10 ps margin and whose setup slack through it stays at zero or above.
+In a scratch session on run 4's database after the tree, on placement wires, it sized 1,543 of the 2,240 cells down in 130 s, from 228.61 to 182.34 um2, and the session's worst slacks stayed as they were (hold +0.14 ps, setup -0.34 ps; that session read the flow's constraints anew, and its worst hold differs from the flow's +8.1 ps for a reason not looked into).
+The flow does this after global routing (``c0/grt_post.tcl``), so that it also sizes the cells that global routing's repair adds, and routes the touched nets again.
