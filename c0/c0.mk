@@ -65,8 +65,27 @@ c0-route: c0-grt
 c0-finish: c0-route
 	$(c0_orfs) DONT_USE_CELLS='$(c0_hold_dont_use)' finish
 
+# Vt swaps on the routed block's failing setup paths, then its own final stage
+# As in A0 (make eco-timing), on the sign-off's own extraction of the routed
+# base block.
+c0_base := $(C0_WORK)/results/asap7/hru_c0/base
+c0_final := $(C0_WORK)/results/asap7/hru_c0/eco
+c0_eco_parasitics := $(dir $(C0_WORK))signoff_c0_base
+
+.PHONY: c0-eco
+
+c0-eco: c0-finish
+	mkdir -p $(c0_final) $(C0_WORK)/logs/asap7/hru_c0/eco $(C0_WORK)/reports/asap7/hru_c0/eco
+	signoff run signoff/hru_c0.toml --only parasitics -D variant=base -D flow=$(C0_WORK)/results/asap7/hru_c0 \
+		-j $(NUM_CORES) --out $(c0_eco_parasitics)
+	$(c0_orfs) DONT_USE_CELLS='$(c0_hold_dont_use)' FLOW_VARIANT=eco ECO_PARASITICS=$(c0_eco_parasitics)/parasitics \
+		run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_eco_timing
+	openroad -python -exit -no_init -no_splash flow/eco_apply.py $(c0_base)/6_final.odb \
+		$(c0_final)/vt_swaps.tsv $(c0_final)/5_route.odb
+	$(c0_orfs) DONT_USE_CELLS='$(c0_hold_dont_use)' FLOW_VARIANT=eco do-finish
+	$(c0_orfs) DONT_USE_CELLS='$(c0_hold_dont_use)' FLOW_VARIANT=eco do-gds
+
 # Hand-off views, own checks and sign-off of the finished C0 block
-c0_final := $(C0_WORK)/results/asap7/hru_c0/base
 c0_views_dir ?= build/views_c0
 c0_own_checks := check-vt-mix check-spares check-utilization scan-shift check-floorplan
 
@@ -80,14 +99,14 @@ views-c0:
 # A0's own checks of the finished block, on C0's databases
 own-checks-c0:
 	$(MAKE) --no-print-directory own-checks own_checks='$(c0_own_checks)' own_checks_dir=build/own_checks_c0 \
-		final=$(c0_final) results=$(c0_final)
+		final=$(c0_final) results=$(c0_base)
 
 # C0 from its sources to the sign-off, after A0's and B0's
 # Its detailed routing takes about 30 GB, so it runs alone.
 signoff-c0:
-	$(MAKE) c0-finish
+	$(MAKE) c0-eco
 	$(MAKE) views-c0
 	@status=0; \
 	$(MAKE) own-checks-c0 || status=1; \
-	signoff run signoff/hru_c0.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/hru_c0.toml -D flow=$(C0_WORK)/results/asap7/hru_c0 -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status

@@ -28,6 +28,9 @@ export POST_GLOBAL_PLACE_TCL = $(C0_DIR)/post_global_place.tcl
 # earlier, so the SRAMs lead by 75 ps. Each of those feeds is a tap buffer
 # from the register tree net point whose arrival fits (c0/clock_taps.tcl).
 export PRE_CTS_TCL = $(C0_DIR)/cts_pre.tcl
+# No dummy loads: run 4's tree held 875 of them (70 um2) on its leaves, in
+# the age matrix where global routing overflowed.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -dont_use_dummy_load
 export POST_CTS_TCL = $(C0_DIR)/cts_post.tcl
 export PORT_CLOCK_LEAD = 40
 export PORT_CLOCK_LEAD_MAX = 50

@@ -257,7 +257,7 @@ The plan for revision C0, which gates idle register banks and removes hold-repai
      - Moving the select registers that address the SRAMs beside the SRAM rows puts about 140 um of wire into the select cycle, which B4 ruled out. A0's worst path already ends at ``select_hash`` beside the south row.
      - serious
      - Every register loaded at the select edge stays inside the matrix guide, and the address crosses the die in the next cycle.
-     - C0 run 2 (runs/c0_cts_first.rst), which moves the select registers into the select guide after global placement
+     - C0 runs 2 and 4 (runs/c0_cts_first.rst), on the placement that moves the select registers into the select guide after global placement; no C0 block is routed yet, so the select path's routed picture is not drawn
    * - P3
      - The bench is locked and cannot reach inside the design, so no bench assertion on a gate or on a new multicycle path can be written. A mutant that only opens a gate more often changes power, not function, and survives.
      - serious
@@ -271,5 +271,5 @@ The plan for revision C0, which gates idle register banks and removes hold-repai
    * - P5
      - Building C0 inside ``make signoff`` puts its detailed routing (about 30 GB) beside the A0 and B0 sign-offs, which already ran out of 47 GB with three sign-offs side by side.
      - serious
-     - C0 has targets of its own (``make c0-synth``, ``c0-place``, ``c0-cts``), outside ``make signoff``, and its routing is to run alone. The release run is to be split at a stage boundary by plan.
-     - open: C0 is not yet routed and release 1.3 has not been run
+     - C0 has targets of its own (``make c0-synth`` to ``c0-cts``, ``c0-grt``, ``c0-route``, ``c0-finish``, ``c0-eco`` and ``make signoff-c0``), outside ``make signoff``, and its routing is to run alone. The release run is to be split at a stage boundary by plan.
+     - open: the targets exist, but release 1.3 has not been run

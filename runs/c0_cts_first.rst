@@ -207,3 +207,38 @@ Every one of run 4's hold cells is ``HB4xp67`` (0.102 um2), the kit's largest ho
 ``c0/hold_cells.tcl`` tries each as ``HB1xp67`` (0.058 um2), ``HB2xp67`` and ``HB3xp67`` in that order, and keeps the first whose worst hold slack through it stays at the 10 ps margin and whose setup slack through it stays at zero or above.
 In a scratch session on run 4's database after the tree, on placement wires, it sized 1,543 of the 2,240 cells down in 130 s, from 228.61 to 182.34 um2, and the session's worst slacks stayed as they were (hold +0.14 ps, setup -0.34 ps; that session read the flow's constraints anew, and its worst hold differs from the flow's +8.1 ps for a reason not looked into).
 The flow does this after global routing (``c0/grt_post.tcl``), so that it also sizes the cells that global routing's repair adds, and routes the touched nets again.
+
+Run 4: global routing
+---------------------
+
+Global routing of run 4 (``make c0-grt``, eight threads) did not remove its overflow.
+Its rounds of overflow removal took the overflow from 986 after 5 rounds to 480, 299, 128, 100 and 86 after 30, and it stopped with 82 in 70 places (107 by the layer table).
+A0's global routing, on the same floorplan and grid, had 36 after 5 rounds and none after 18.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              549996        338585           61.56%             1 /  0 /  9
+   M3              726195        491828           67.73%             0 /  0 /  0
+   M4              572830        318639           55.63%             2 /  0 / 44
+   M5              554987        315058           56.77%             0 /  1 /  3
+   M6              422438        195353           46.24%             3 /  0 / 45
+   M7              391307        120450           30.78%             1 /  2 /  6
+   Total          3217753       1779913           55.32%             7 /  3 / 107
+   [INFO GRT-0018] Total wirelength: 1196173 um
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Run 4 needs 14% more wire than A0 (1,196,173 um against 1,045,607 um), and 67 of the 70 places lie in one strip, x 92 to 100 um and y 90 to 122 um, where the east edge of the age matrix meets the west edge of the SRAM rows and their pins.
+Their nets are the age matrix's own, and among them the clock nets of the tile gates.
+The half-perimeter wire of the database after the tree, by what a net carries (``clock``, the nets that feed a scan input, the rest):
+
+===========================  ============  ============  ===========================
+nets                         A0, um        run 4, um     run 4 in the strip, um
+===========================  ============  ============  ===========================
+clock                        13,139        41,838        1,108 (A0 138)
+feeding a scan input         114,763       149,354       3,278 (A0 2,024)
+the rest                     614,582       587,413       10,918 (A0 10,884)
+===========================  ============  ============  ===========================
+
+So the clock and the scan chains are the growth: the 182 gated subtrees and their hanging wires tripled the clock's wire, and the chains, taken gate by gate in the order that A0's serpentine first met each gate, grew by a third.
+Run 5 takes each chain's groups nearest first and each group's flops nearest first, and leaves the tree builder's 875 dummy loads out (70 um2 of cells on the leaves, in the same rows), both judged at global routing.

@@ -2,14 +2,17 @@ include = "signoff/hru.common.toml"
 design = "$src/design.json"
 
 # C0 sources from make c0-sources, its blocks from make signoff-c0
+# The routed base block is read with -D variant=base, for the parasitics that
+# the ECO stage repairs against.
 [vars]
 src = "build/c0/src"
 flow = "build/flow/results/asap7/hru_c0"
+variant = "eco"
 
 [files]
 synth = "$flow/base/1_2_yosys.v"
-odb = "$flow/base/6_final.odb"
-gds = "$flow/base/6_final.gds"
+odb = "$flow/$variant/6_final.odb"
+gds = "$flow/$variant/6_final.gds"
 
 # C0 has B0's function, so it reads B0's suppress-bit bound in each mode
 [[mode]]
