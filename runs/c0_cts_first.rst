@@ -242,3 +242,50 @@ the rest                     614,582       587,413       10,918 (A0 10,884)
 
 So the clock and the scan chains are the growth: the 182 gated subtrees and their hanging wires tripled the clock's wire, and the chains, taken gate by gate in the order that A0's serpentine first met each gate, grew by a third.
 Run 5 takes each chain's groups nearest first and each group's flops nearest first, and leaves the tree builder's 875 dummy loads out (70 um2 of cells on the leaves, in the same rows), both judged at global routing.
+
+Run 5: shorter chains, no dummy loads
+-------------------------------------
+
+Run 5 placed C0 again from global placement (commit ``1572f4f``, eight threads), with two changes judged at global routing.
+
+- Each chain takes its clock groups nearest first, and each group's flops nearest first, with the input port registers as a group of their own (``c0/scan_group.tcl``). On the placement of runs 2 and 4 the chains ran 61,789 um from flop to flop, against A0's 18,540 um. Run 5's hook measured 41,062 um against 19,409 um for A0's serpentine of the same placement, and after detailed placement and the tree its chains run 39,995 um.
+- The tree builder adds no dummy loads (``-dont_use_dummy_load``).
+
+.. code-block:: text
+
+   Scan: chains ordered by clock group, 5785 runs of one group before, 755 after; flop to flop 19409 um before, 41062 um after
+   Clock taps: c0_port_clkroot              +6.1 ps from its goal
+   [INFO RSZ-0046] Found 2489 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2489 hold buffers.
+   tns max 0.00
+   wns max 0.00
+   worst slack min 7.95
+   [INFO GRT-0018] Total wirelength: 1134151 um
+
+=================================  ===========  ===========  ===========
+figure, after the tree             A0           run 4        run 5
+=================================  ===========  ===========  ===========
+standard cells, mW (estimate)      30.9         19.9         19.3
+clock group, mW                    11.50        7.28         6.72
+hold cells                         5,289        2,240        2,489
+hold cell area, um2                385.6        228.6        254.0
+SRAM write data cells              513          423          599
+shift path cells                   196          410          490
+half-perimeter wire, um            742,484      778,605      761,111
+global routing overflow            0            107          0
+global routing wire, um            1,045,607    1,196,173    1,134,151
+=================================  ===========  ===========  ===========
+
+Global routing ended without overflow after 29 rounds.
+Its repair then went wrong.
+On the global routes, ``repair_design`` found 596 slew violations and put 1,094 buffers on 551 nets (A0: 273, 404 and 241), and the setup repair found 981 failing endpoints with a worst slack of about -250 ps on the select loop (A0: 90 endpoints at -151 ps, repaired to met).
+After 990 of its moves the worst slack stood at -214 ps, and the stage was stopped; no run 5 database after global routing was written, and run 5 was not routed.
+
+A scratch session on run 5's database after the tree, on placement wires, showed where the select loop loses its time: the 6,413 registers behind the gates arrive at 452.9 ps at SS on average, the 2,716 ungated ones at 415.6 ps and the 1,433 port registers at 393.9 ps.
+A0's script hangs each gate on the net that brings its registers to the flops' mean, but on arrivals estimated before any gate moved, and the 182 moved gates' wires make them later.
+The select loop starts at the gated age-matrix flops and ends at the ungated select registers, so it loses about 37 ps to that skew; that session's worst setup slack on placement wires was -39.6 ps, though the flow's own report after the tree read 0.
+A trial in a scratch session on run 4's tree, which moved the gates again in three passes on fresh estimates, did not converge: their registers' average went from -11.7 ps against the ungated mean to -5.8, -14.0 and +25.4 ps, with single gates up to 137 ps off. It is not in the flow.
+
+The gated subtrees hold most of the clock's growth: on run 4's tree their 1,290 nets have 32,701 um of half-perimeter wire, against 911 um on 106 nets in A0, while the ungated leaves fell from 7,936 to 4,117 um.
+The kit has clock gates up to ``ICGx8DC``, so a gate could drive its tile's registers itself, without a subtree of its own, and then sit on the register tree like a leaf.
+That, and hanging the gates on estimated arrivals, are the next steps for C0; neither was run.

@@ -116,17 +116,22 @@ C0 is an all-layer revision with B0's function that recovers clock power and hol
 `make c0-sources` applies `c0/rtl.patch` to the B0 sources, and C0 has its own flow settings (`c0/config.mk`), don't-use list, hooks and sign-off configuration (`signoff/hru_c0.toml`) under the same limits, so A0 and B0 build as released.
 C0 is not yet routed or signed off, so release 1.3 is not made.
 
-| figure | A0, release 1.2 | C0 target | C0 so far, after the clock tree (runs/c0_cts_first.rst, run 2) |
+| figure | A0, release 1.2 | C0 target | C0 so far, after the clock tree (runs/c0_cts_first.rst, run 4) |
 |---|---|---|---|
-| standard-cell power at TT | 30.99 mW (sign-off); 30.9 mW (estimate after the clock tree) | at most 24.8 mW | 19.9 mW, estimate |
-| hold-repair cells | 5,818 `BUFx2`, 424.1 um2 routed (5,289, 385.6 um2 after the clock tree) | area at most 212 um2, half of A0's routed area | 2,159 `HB4xp67`, 220.3 um2 (57% of A0's area after the tree) |
-| standard-cell area | 9,260.4 um2 (routed) | at most A0's | 8,917.0 um2 |
-| setup at SS, hold at SS and FF | +3.1 ps, +1.9 ps (sign-off) | 0 ps or better | -9.3 ps and -0.9 ps on placement wires (one endpoint each) |
-| SRAM group power | 59.71 mW | not above A0's | 59.70 mW, estimate |
+| standard-cell power at TT | 30.99 mW (sign-off); 30.9 mW (estimate after the clock tree) | at most 24.8 mW | 19.9 mW, estimate (clock 7.28, sequential 6.82, combinational 5.76) |
+| hold-repair cells | 5,818 `BUFx2`, 424.1 um2 routed (5,289, 385.6 um2 after the clock tree) | area at most 212 um2, half of A0's routed area | 2,240 `HB4xp67`, 228.6 um2 as repaired; 182.3 um2 once each is sized down, in a scratch session on placement wires (1,543 cells to `HB1xp67`-`HB3xp67`) |
+| standard-cell area | 9,260.4 um2 (routed) | at most A0's | 8,964.0 um2 less tap cells (A0 after the tree 9,128.9 on that count) |
+| setup at SS, hold at SS and FF | +3.1 ps, +1.9 ps (sign-off) | 0 ps or better | -0.34 ps and +8.1 ps on placement wires |
+| SRAM group power | 59.71 mW | not above A0's | 59.7 mW, estimate |
 
 The estimates use `c0/placed_power.tcl` after the clock tree, with the workload's activity, and agree with the sign-off to 0.1 mW a group on A0 (runs/c0_measure.rst).
 The gates met the power target before routing.
-The hold area is not yet within half of A0's: the port registers and the SRAMs were meant to lead the flops' mean, but the tree's coarse levels kept them at or after it, and 1,705 of the 2,159 cells still sit on the input ports and the SRAM write data.
+Three attempts went at the hold cells' causes (runs/c0_cts_first.rst): run 2 kept the select registers in the select guide, took the chains gate by gate, and hung the port leaves up their branches, for 220.3 um2; run 3 tried A0's SRAM lead on run 2's placement, for 251.0 um2; run 4 gave the input port registers a tree of their own, fed 36 ps ahead of the mean, for 228.6 um2.
+The lead does not clear the input ports at FF, where the 5% derates part an early port reference from a late capture by about 27 ps, more than the lead is worth there.
+What cut the area was sizing: the repair puts the kit's largest hold cell on every chain, and `c0/hold_cells.tcl` sizes each down to the smallest one that keeps the repair's 10 ps margin, which C0's flow now does after global routing.
+Run 4's global routing stopped with 107 overflow in the age matrix beside the SRAM pins, where the gated subtrees and the gate-by-gate chains add wire (14% more than A0), so it was not routed.
+Run 5 took the chains nearest first and dropped the tree builder's dummy loads: its global routing ended without overflow (8.5% more wire than A0), but its setup repair on the global routes stalled at -214 ps on the select loop, so it was not routed either.
+On run 5's tree the gated registers arrive 37 ps after the ungated ones at SS, because A0's script hangs the 182 gates on arrivals estimated before they moved, and the select loop runs from gated age-matrix flops to ungated select registers.
 
 The C0 bench is B0's bench, unchanged, and all its twelve runs pass on the C0 RTL.
 Of its 53 mutants, 49 are caught, 3 are proved equivalent and 1 survives, the same register front-end survivor as in A0.
@@ -149,8 +154,9 @@ The spare report counts the pair as one MUX2, and a metal-only change counts it 
 
 Also open:
 
-- C0 is placed and clocked only. Its routing, its whole sign-off in `func` and `shift` at SS, TT and FF, its own checks, hand-off views and its sections in the integration notes and the interface specification are still to come, and so is release 1.3. No C0 figure is a sign-off figure yet.
-- C0's hold-cell area after the clock tree is 57% of A0's, against a target of half of A0's routed area. The port registers' and SRAMs' leads were not reached (runs/c0_cts_first.rst, run 2), and the C0 block still misses setup by 9.3 ps and hold by 0.9 ps on placement wires.
+- C0 is placed and clocked only. Run 4's global routing stopped with 107 overflow, and run 5's, clean of overflow, could not repair setup on the global routes (-214 ps on the select loop, from the 37 ps by which the gated registers trail the ungated ones, and more). Its detailed routing, ECO stage (`make c0-eco`), whole sign-off in `func` and `shift` at SS, TT and FF (`make signoff-c0`), own checks, hand-off views and its sections in the integration notes and the interface specification are still to come, and so is release 1.3. No C0 figure is a sign-off figure yet.
+- C0's hold-cell area is below half of A0's routed area only after the sizing step, measured once on placement wires in a scratch session; the flow's own figure after global routing and the routed figure are still to come. Run 4's SRAM taps miss their goal by -57 to +41 ps, because a tap's delay over 60 to 120 um of wire is not linear in its length.
+- `c0/clock_taps.tcl` and `c0/hold_cells.tcl` have no test of their own beyond the runs that used them.
 - `c0/cts_post.tcl` repeats the repair lines of `flow/cts_post.tcl`, because A0's hook must stay as released.
 - CI time. The whole of CI took 55 minutes on commit `00da2b9` (its flow step 3,192 s at eight threads, with an empty HOME, on the present machine), against an aim of 20 minutes, and the global placement stage alone took 2,450 s in the clean run of commit `da4deea`. It runs mostly on one thread, and by a trial that stopped its routability passes at a congestion of 1.20 (runs/place_rc_target.rst), about 1,900 s of it lies outside the placer's iterations, in its two timing-driven repairs and its congestion estimates. That trial saved 2 minutes, and any change to global placement gives another A0 block to route and close, so none was made. Two later trials (runs/ci_place_modes.rst) placed for CI with the placer's timing-driven and routability-driven modes off, and with the routability mode alone off: the first placed in 43 s but left its resize stage 3,034 s, 260 s more for the two stages than the committed settings; the second took as long as the committed settings. The time is in `repair_design`, inside the timing-driven passes or after them, and neither change was made.
 - The B0 reroute can leave a marker that its router does not report: on the flow's gcd block, with every fifth net rerouted, it leaves one corner spacing within a rerouted net (runs/b0_held_copies.rst). The B0 block had none in the sign-off's routing check, and only that check and the DRC deck judge it.
@@ -183,7 +189,8 @@ Also open:
 | `make path-picture`, `drop-maps` | the worst setup path of the select loop at SS drawn over the final A0 block, and the drop map of each rail of both revisions from the sign-off's terminal voltages, in mV |
 | `make pictures` | every picture of both blocks after `make signoff`, the layouts reduced to 64 colours in `build/pictures` (needs ImageMagick) |
 | `make c0-sources`, `c0-bench` | the C0 RTL, patched from `c0/rtl.patch` onto the B0 sources in `build/c0/src`, and the runs of the B0 bench on it |
-| `make c0-synth`, `c0-place`, `c0-cts` | the C0 flow stages in `build/flow` under the name `hru_c0`, with C0's settings, hooks and don't-use list (`C0_WORK` moves them to another folder) |
+| `make c0-synth`, `c0-place`, `c0-cts`, `c0-grt`, `c0-route`, `c0-finish`, `c0-eco` | the C0 flow stages in `build/flow` under the name `hru_c0`, with C0's settings, hooks and don't-use list (`C0_WORK` moves them to another folder) |
+| `make signoff-c0` | C0 to its ECO stage, then its views (`build/views_c0`), A0's own checks on its databases and its whole `signoff run`; run it alone, after `make signoff` |
 | `signoff run signoff/hru.toml`, `signoff/hru_b0.toml`, `signoff/hru_c0.toml` | the whole sign-off of A0, B0 or C0 (B0 and C0 once their blocks are built) |
 
 `build/` holds every generated file and is not part of the repository.
