@@ -287,5 +287,11 @@ The select loop starts at the gated age-matrix flops and ends at the ungated sel
 A trial in a scratch session on run 4's tree, which moved the gates again in three passes on fresh estimates, did not converge: their registers' average went from -11.7 ps against the ungated mean to -5.8, -14.0 and +25.4 ps, with single gates up to 137 ps off. It is not in the flow.
 
 The gated subtrees hold most of the clock's growth: on run 4's tree their 1,290 nets have 32,701 um of half-perimeter wire, against 911 um on 106 nets in A0, while the ungated leaves fell from 7,936 to 4,117 um.
-The kit has clock gates up to ``ICGx8DC``, so a gate could drive its tile's registers itself, without a subtree of its own, and then sit on the register tree like a leaf.
-That, and hanging the gates on estimated arrivals, are the next steps for C0; neither was run.
+Two more scratch sessions read the trees before and after that step:
+
+- On run 5's database after the tree, on the global routes before any repair, the gated registers arrive at 486.4 ps, the ungated ones at 434.2 ps and the port registers at 411.6 ps. The worst path's launch clock passes ``clkbuf_1_0_0_clk_regs``, a first-level net on which A0's script had hung gates until it carried 56 loads, 174 fF and 207 ps of slew, and the tile gate behind it takes 178 ps at that slew. (That path's data side still had its unrepaired slews, 1,771 ps at one flop output, which the stage's ``repair_design`` fixes; its -1,924 ps is no figure of the block.)
+- On run 4's tree as the tree builder left it, with its latency-balancing delay buffers and before any hook, the gated registers arrived at 497.5 ps and the ungated ones at 495.5 ps. So the builder's own balancing of the gated subtrees was within 2 ps, and C0's hooks undid it by taking its delay buffers out and letting A0's script hang the gates again.
+
+The next C0 tree should therefore keep the builder's balancing, hang only the SRAMs and the port registers' root, and leave the gates where the builder put them.
+The kit has clock gates up to ``ICGx8DC``, so a tile gate could also drive its registers itself, without a subtree of its own, which would remove most of the clock's extra wire.
+Neither was run.

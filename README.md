@@ -132,6 +132,7 @@ What cut the area was sizing: the repair puts the kit's largest hold cell on eve
 Run 4's global routing stopped with 107 overflow in the age matrix beside the SRAM pins, where the gated subtrees and the gate-by-gate chains add wire (14% more than A0), so it was not routed.
 Run 5 took the chains nearest first and dropped the tree builder's dummy loads: its global routing ended without overflow (8.5% more wire than A0), but its setup repair on the global routes stalled at -214 ps on the select loop, so it was not routed either.
 On run 5's tree the gated registers arrive 37 ps after the ungated ones at SS, because A0's script hangs the 182 gates on arrivals estimated before they moved, and the select loop runs from gated age-matrix flops to ungated select registers.
+The tree builder's own balancing had them within 2 ps (run 4's tree before its hooks), so the next tree keeps it and hangs only the SRAMs and the port registers' root.
 
 The C0 bench is B0's bench, unchanged, and all its twelve runs pass on the C0 RTL.
 Of its 53 mutants, 49 are caught, 3 are proved equivalent and 1 survives, the same register front-end survivor as in A0.
