@@ -194,11 +194,16 @@ own-checks:
 	echo "own checks: all passed"
 
 # Everything from a clean checkout to both revisions' GDS, views and sign-off
-# A0 and B0 are judged side by side once the A0 block is final.
+# A0 and B0 are judged one after the other once the A0 block is final, each
+# sign-off alone, since three side by side once ran out of memory; B0 is
+# judged even when A0 fails.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 signoff:
 	$(MAKE) eco-timing
-	$(MAKE) -k -j2 -Orecurse signoff-a0 signoff-b0
+	@status=0; \
+	$(MAKE) signoff-a0 || status=1; \
+	$(MAKE) signoff-b0 || status=1; \
+	exit $$status
 
 signoff-a0:
 	$(MAKE) views

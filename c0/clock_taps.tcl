@@ -1,13 +1,14 @@
 # C0 clock taps: the input port registers' tree and the SRAMs fed at their goals
 
-# Runs after flow/clock_hang.tcl, whose tree procedures it uses. The tree's
-# levels near the edges lie 40 to 110 ps apart, so a sink group that is moved
-# up its own branch reaches its goal only roughly. Here each group's driver
-# is fed by a tap buffer of its own from the register tree net point that
-# brings the group nearest its goal. The tap sits at that net's load nearest
-# the group, so the net gains one small pin, and the tap drives the wire
-# across. The groups, with their goals in ps before the mean clock arrival
-# of all of clk's registers at SS, as the port budgets count it:
+# Runs after the part of flow/clock_hang.tcl that hangs the SRAMs, whose tree
+# procedures it uses. The tree's levels near the edges lie 40 to 110 ps apart,
+# so a sink group that is moved up its own branch reaches its goal only
+# roughly. Here each group's driver is fed by a tap buffer of its own from the
+# register tree net point that brings the group nearest its goal. The tap sits
+# at that net's load nearest the group, so the net gains one small pin, and
+# the tap drives the wire across. The groups, with their goals in ps before
+# the mean clock arrival of all of clk's registers at SS, as the port budgets
+# count it:
 #   c0_port_clkroot, the root of the input port registers' own tree
 #   (c0/cts_pre.tcl): PORT_CLOCK_LEAD, never more than PORT_CLOCK_LEAD_MAX
 #   each SRAM's clock buffer (flow/clock_hang.tcl): SRAM_CLOCK_LEAD

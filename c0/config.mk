@@ -40,8 +40,11 @@ export CLOCK_TAP_TOLERANCE = 3
 export CLOCK_TAP_PER_NET = 3
 
 # Global routing
-# The hold repair of the tree and of global routing takes the largest hold
-# cell for every chain; each is then sized down to the delay it must give.
+# The stage's own repair is replaced by C0's, which routes again between
+# its setup and hold repairs (c0/grt_post.tcl). The hold repair of the tree
+# and of global routing takes the largest hold cell for every chain; each is
+# then sized down to the delay it must give.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(C0_DIR)/grt_post.tcl
 
 # Hook scripts are inputs of their stages

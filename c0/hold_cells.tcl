@@ -3,15 +3,19 @@
 # The resizer's hold repair takes HB4xp67, the kit's largest hold cell, for
 # every chain, though most of C0's chains need 10 to 25 ps at FF. Each hold
 # cell is tried as HB1xp67, HB2xp67 and HB3xp67 in that order, smallest
-# first, and keeps the first whose worst hold slack through it stays at the
-# flow's hold margin (HOLD_SLACK_MARGIN) and whose setup slack through it
-# stays at zero or at what it was, if that was less. A swap keeps the cell's
+# first, and keeps the first whose worst hold slack through it stays 15 ps
+# above the flow's hold margin (HOLD_SLACK_MARGIN) and whose setup slack
+# through it stays at zero or at what it was, if that was less. The 15 ps
+# are what the sign-off found on run 6, routed: sized on the global routes
+# to the margin alone, 333 endpoints missed hold at FF by up to 11.2 ps, the
+# input ports among them, since the sign-off takes its own port reference
+# register at each corner and its own extraction. A swap keeps the cell's
 # origin, and each smaller cell fits inside the larger one's site, so the
 # placement stays legal. Run with the constraints and parasitics of the
 # stage loaded.
 proc c0_size_hold_cells {} {
   set block [ord::get_db_block]
-  set margin $::env(HOLD_SLACK_MARGIN)
+  set margin [expr {$::env(HOLD_SLACK_MARGIN) + 15}]
   set smaller {}
   foreach name {HB1xp67 HB2xp67 HB3xp67} {
     lappend smaller $name

@@ -257,7 +257,7 @@ The plan for revision C0, which gates idle register banks and removes hold-repai
      - Moving the select registers that address the SRAMs beside the SRAM rows puts about 140 um of wire into the select cycle, which B4 ruled out. A0's worst path already ends at ``select_hash`` beside the south row.
      - serious
      - Every register loaded at the select edge stays inside the matrix guide, and the address crosses the die in the next cycle.
-     - C0 runs 2 and 4 (runs/c0_cts_first.rst), on the placement that moves the select registers into the select guide after global placement; no C0 block is routed yet, so the select path's routed picture is not drawn
+     - C0 runs 2 and 4 (runs/c0_cts_first.rst), on the placement that moves the select registers into the select guide after global placement; run 6 is routed as a measurement (runs/c0_route.rst), and its select loop still misses setup at SS by up to 31 ps before the ECO stage; the select path's routed picture is not drawn
    * - P3
      - The bench is locked and cannot reach inside the design, so no bench assertion on a gate or on a new multicycle path can be written. A mutant that only opens a gate more often changes power, not function, and survives.
      - serious

@@ -497,3 +497,15 @@ a write of ``loop_suppress`` and a restore             the restore takes the bit
 a ``clk`` reset and a held cycle                       the reset wins from its first rising edge of ``clk``
 a ``reg_clk`` reset and a held cycle                   the held cycle is presented as usual
 =====================================================  ===================================================================================
+
+Revision C0
+-----------
+
+Revision C0 is an all-layer revision with B0's function, for the same stepping as B0, which draws less power and holds fewer hold-repair cells.
+Everything above holds for C0 as it holds for B0, Revision B0 included: the ports, their budgets, the register map (``ID`` included), the handshake, the restore and repair timing, ``loop_suppress`` and the resets.
+The fill bus still passes its data every cycle.
+
+Inside, the age-matrix pair flops and the entry-table fields that load only on an allocation or a resolution are clocked through clock gates, whose enables never depend on the select or squash result of the same cycle.
+No pin sees the gates in mode ``func``.
+In mode ``shift``, ``scan_en`` high enables every gate, the new ones included, so the chains shift as before.
+The chains keep their ports and their clocks, but their order differs from A0's and B0's (see the integration notes).

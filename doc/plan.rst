@@ -321,12 +321,12 @@ input port registers                   the registers that take an input port str
                                        port register may differ from the mean
 SRAM write data                        each SRAM's clock buffer is fed the same way, for 75 ps ahead of the mean (``SRAM_CLOCK_LEAD``),
                                        40 ps as in A0 plus the lead of the allocation registers that write them
-shift paths                            each chain takes its flops gate by gate, because a step between two gated branches needs
-                                       hold cells and the gates multiply such steps
+shift paths                            each chain takes its clock groups nearest first and each group's flops nearest first, because
+                                       a step between two gated branches needs hold cells and the gates multiply such steps
 internal paths                         left to repair, with the kit's hold cells ``HB1xp67`` to ``HB4xp67`` freed from the clock tree
                                        stage on
-every class                            after global routing, each hold cell is sized down to the smallest hold cell that keeps the
-                                       repair's margin
+every class                            after global routing, each hold cell is sized down to the smallest hold cell that keeps 15 ps
+                                       above the repair's margin
 =====================================  ==================================================================================================
 
 The minimum port delays stay 0 ps, and the hold uncertainty stays 8 ps at SS and FF.
@@ -335,3 +335,9 @@ C0's don't-use list bars the hold cells up to placement, so that no port or slew
 The first trial of these fixes (runs/c0_cts_first.rst, run 2) cut the shift-path cells from 2,825 to 417, but the two leads were not reached, because the tree's levels near the edges are 40 to 110 ps apart, and the leaves were then moved up their branches.
 Run 4 reached the port lead with the port registers' own tree, but not the SRAMs', and the count did not fall: at FF the lead is worth about 23 ps, against about 27 ps by which the 5% derates part an early port reference from a late capture, so with the repair's 10 ps margin nearly every port bit keeps one cell.
 Every cell the repair inserts is the kit's largest hold cell, ``HB4xp67``, and sizing each down to what it must give took run 4's 228.6 um2 to 182.3 um2 on placement wires.
+
+The clock gates stay where the tree builder puts them, with its latency-balancing delay buffers: its own balancing holds the gated registers within a few picoseconds of the others, while hanging the gates again on estimated arrivals left them 37 ps behind (runs/c0_cts_first.rst, run 5).
+A0's script hangs only the SRAMs, and the taps feed the SRAMs and the port registers' root.
+The repairs after global routing may not size a flop up, since a flop sized up in run 6 was clocked about 300 ps late in the routed block, and they repair setup and hold one after the other, each on fresh routes (runs/c0_route.rst).
+
+Run 6, routed as a measurement before fill and ECO, draws 20.36 mW in its standard cells at TT by the sign-off's power check, against A0's 30.99 mW, and holds 2,423 hold cells of 170.97 um2, against A0's 424.13 um2 (runs/c0_route.rst).

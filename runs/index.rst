@@ -44,4 +44,6 @@ release_1_2 (B0)   same run, B0 ECO and sign-off        +3.1 (sign-off)    0    
 c0_measure         A0 rebuild of e6740a0, clock tree    0 (flow)           0          +6.2       not run   not run  12,224 (51%)                  not run
 c0_cts_first       C0 run 1, clock tree, gates only     0 (flow)           0          +7.5       not run   not run  12,231 (51%)                  not run
 c0_cts_first       C0 run 2, clock tree, hold causes    -9.3 (flow)        -0.009     -0.9       not run   not run  12,232 (51%)                  not run
+c0_route           C0 run 6, global route               -136.8 (guides)    not run    -53.6      0         not run  12,596 (52%)                  not run
+c0_route           C0 run 6, routed, before fill        -35.9 (sign-off)   -0.34      -11.2      0         not run  12,596 (52%)                  not run
 =================  ===================================  =================  =========  =========  ========  =======  ============================  =============

@@ -114,25 +114,24 @@ Each column comes from the release run of its release.
 
 C0 is an all-layer revision with B0's function that recovers clock power and hold-repair area (see the plan, Revision C0).
 `make c0-sources` applies `c0/rtl.patch` to the B0 sources, and C0 has its own flow settings (`c0/config.mk`), don't-use list, hooks and sign-off configuration (`signoff/hru_c0.toml`) under the same limits, so A0 and B0 build as released.
-C0 is not yet routed or signed off, so release 1.3 is not made.
+C0 is not yet signed off, so release 1.3 is not made.
+Its figures so far come from run 6 (runs/c0_route.rst), routed as a measurement before fill and ECO, and judged by the sign-off's power and slack checks only.
 
-| figure | A0, release 1.2 | C0 target | C0 so far, after the clock tree (runs/c0_cts_first.rst, run 4) |
+| figure | A0, release 1.2 | C0 target | C0 run 6, routed (runs/c0_route.rst) |
 |---|---|---|---|
-| standard-cell power at TT | 30.99 mW (sign-off); 30.9 mW (estimate after the clock tree) | at most 24.8 mW | 19.9 mW, estimate (clock 7.28, sequential 6.82, combinational 5.76) |
-| hold-repair cells | 5,818 `BUFx2`, 424.1 um2 routed (5,289, 385.6 um2 after the clock tree) | area at most 212 um2, half of A0's routed area | 2,240 `HB4xp67`, 228.6 um2 as repaired; 182.3 um2 once each is sized down, in a scratch session on placement wires (1,543 cells to `HB1xp67`-`HB3xp67`) |
-| standard-cell area | 9,260.4 um2 (routed) | at most A0's | 8,964.0 um2 less tap cells (A0 after the tree 9,128.9 on that count) |
-| setup at SS, hold at SS and FF | +3.1 ps, +1.9 ps (sign-off) | 0 ps or better | -0.34 ps and +8.1 ps on placement wires |
-| SRAM group power | 59.71 mW | not above A0's | 59.7 mW, estimate |
+| standard-cell power at TT | 30.99 mW (clock 11.55, sequential 12.24, combinational 7.20) | at most 24.8 mW | 20.36 mW (clock 7.62, sequential 6.74, combinational 6.00), from the sign-off's 80.07 mW |
+| hold-repair cells | 5,818 `BUFx2`, 424.13 um2 | area at most 212 um2, half of A0's | 2,423 cells, 170.97 um2 (1,227 `HB1xp67`, 581 `HB2xp67`, 324 `HB3xp67`, 257 `HB4xp67`, 34 `BUFx2`) |
+| standard-cell area, less fill, decap and taps | 9,260.43 um2 | at most A0's | 9,038.80 um2 |
+| setup at SS, hold at SS and FF | +3.1 ps, +1.9 ps | 0 ps or better | missed: -35.9 ps at SS (27 endpoints); hold -3.1 ps at SS, -11.2 ps at FF (333 endpoints) |
+| SRAM group power | 59.71 mW | not above A0's | 59.71 mW |
 
-The estimates use `c0/placed_power.tcl` after the clock tree, with the workload's activity, and agree with the sign-off to 0.1 mW a group on A0 (runs/c0_measure.rst).
-The gates met the power target before routing.
-Three attempts went at the hold cells' causes (runs/c0_cts_first.rst): run 2 kept the select registers in the select guide, took the chains gate by gate, and hung the port leaves up their branches, for 220.3 um2; run 3 tried A0's SRAM lead on run 2's placement, for 251.0 um2; run 4 gave the input port registers a tree of their own, fed 36 ps ahead of the mean, for 228.6 um2.
-The lead does not clear the input ports at FF, where the 5% derates part an early port reference from a late capture by about 27 ps, more than the lead is worth there.
-What cut the area was sizing: the repair puts the kit's largest hold cell on every chain, and `c0/hold_cells.tcl` sizes each down to the smallest one that keeps the repair's 10 ps margin, which C0's flow now does after global routing.
-Run 4's global routing stopped with 107 overflow in the age matrix beside the SRAM pins, where the gated subtrees and the gate-by-gate chains add wire (14% more than A0), so it was not routed.
-Run 5 took the chains nearest first and dropped the tree builder's dummy loads: its global routing ended without overflow (8.5% more wire than A0), but its setup repair on the global routes stalled at -214 ps on the select loop, so it was not routed either.
-On run 5's tree the gated registers arrive 37 ps after the ungated ones at SS, because A0's script hangs the 182 gates on arrivals estimated before they moved, and the select loop runs from gated age-matrix flops to ungated select registers.
-The tree builder's own balancing had them within 2 ps (run 4's tree before its hooks), so the next tree keeps it and hangs only the SRAMs and the port registers' root.
+So the power, hold-area and area targets are within reach on a routed C0 block, and timing is not yet met.
+Three attempts went at the hold cells' causes (runs/c0_cts_first.rst, runs 2 to 4), and what cut the area was sizing: the repair puts the kit's largest hold cell on every chain, and `c0/hold_cells.tcl` sizes each down to the smallest one that keeps a margin, after global routing.
+Runs 4 and 5 were not routed: run 4's global routing overflowed where the gated subtrees and the gate-by-gate chains add wire, and run 5's setup repair stalled at -214 ps, with the gated registers 37 ps behind the others because A0's script hung the gates on stale arrivals.
+Run 6 keeps the tree builder's own balancing (the gated registers lead the others by 12 ps), and its global routing ended without overflow.
+Its setup repair sized one age-matrix flop up to `SDFHx4`, whose clock then arrived about 300 ps late at FF in the routed block (it fails its minimum pulse width by 523 ps), and the hold repair loaded its inputs with hold cells: that flop is the worst setup miss, and the select loop misses by up to 31 ps (`u_entry_table/select_taken`), which the ECO stage's Vt swaps are still to take on.
+The FF hold misses are at the input ports, the scan inputs and the spares' chain, where cells sized down to the flow's 10 ps margin met the sign-off's own port reference and extraction about 20 ps short.
+Run 7 therefore bars the larger flops from the global-routing repairs, repairs setup and hold on fresh routes one after the other, and sizes hold cells to 15 ps above the margin.
 
 The C0 bench is B0's bench, unchanged, and all its twelve runs pass on the C0 RTL.
 Of its 53 mutants, 49 are caught, 3 are proved equivalent and 1 survives, the same register front-end survivor as in A0.
@@ -155,8 +154,9 @@ The spare report counts the pair as one MUX2, and a metal-only change counts it 
 
 Also open:
 
-- C0 is placed and clocked only. Run 4's global routing stopped with 107 overflow, and run 5's, clean of overflow, could not repair setup on the global routes (-214 ps on the select loop, from the 37 ps by which the gated registers trail the ungated ones, and more). Its detailed routing, ECO stage (`make c0-eco`), whole sign-off in `func` and `shift` at SS, TT and FF (`make signoff-c0`), own checks, hand-off views and its sections in the integration notes and the interface specification are still to come, and so is release 1.3. No C0 figure is a sign-off figure yet.
-- C0's hold-cell area is below half of A0's routed area only after the sizing step, measured once on placement wires in a scratch session; the flow's own figure after global routing and the routed figure are still to come. Run 4's SRAM taps miss their goal by -57 to +41 ps, because a tap's delay over 60 to 120 um of wire is not linear in its length.
+- C0 is not signed off. Run 6 is routed, as a measurement only: it misses setup at SS by 35.9 ps and hold at FF by 11.2 ps (runs/c0_route.rst). Run 7's global routing, with the fixes above, is the next candidate for routing. C0's ECO stage (`make c0-eco`), whole sign-off in `func` and `shift` at SS, TT and FF (`make signoff-c0`), own checks, hand-off views and its section in the integration notes are still to come, and so is release 1.3. No C0 figure is a sign-off figure yet. The interface specification has its Revision C0 section.
+- C0's ECO stage repairs setup only, by Vt swaps, as A0's does; a hold miss that the sign-off finds after routing has no scripted repair yet.
+- Run 6's SRAM taps miss their goal by -59 to +37 ps, because a tap's delay over 60 to 120 um of wire is not linear in its length.
 - `c0/clock_taps.tcl` and `c0/hold_cells.tcl` have no test of their own beyond the runs that used them.
 - `c0/cts_post.tcl` repeats the repair lines of `flow/cts_post.tcl`, because A0's hook must stay as released.
 - CI time. The whole of CI took 55 minutes on commit `00da2b9` (its flow step 3,192 s at eight threads, with an empty HOME, on the present machine), against an aim of 20 minutes, and the global placement stage alone took 2,450 s in the clean run of commit `da4deea`. It runs mostly on one thread, and by a trial that stopped its routability passes at a congestion of 1.20 (runs/place_rc_target.rst), about 1,900 s of it lies outside the placer's iterations, in its two timing-driven repairs and its congestion estimates. That trial saved 2 minutes, and any change to global placement gives another A0 block to route and close, so none was made. Two later trials (runs/ci_place_modes.rst) placed for CI with the placer's timing-driven and routability-driven modes off, and with the routability mode alone off: the first placed in 43 s but left its resize stage 3,034 s, 260 s more for the two stages than the committed settings; the second took as long as the committed settings. The time is in `repair_design`, inside the timing-driven passes or after them, and neither change was made.
@@ -185,7 +185,7 @@ Also open:
 | `make views-b0` | the B0 hand-off views in `build/views_b0`, from the B0 block in the flow variant `b0` |
 | `make reroute-probe` | the B0 reroute procedure on the flow's gcd block, with every fifth signal net rerouted, which fails on any marker between a rerouted and a held net; `make reroute-probe-selftest` must see it fail on copies with extended ends |
 | `make layer-xor`, `spare-report` | the XOR of the A0 and B0 GDS layer by layer, which fails on any difference through M1, and the spare cells of both revisions |
-| `make signoff` | everything from a clean checkout for both revisions: the A0 flow to the GDS, the ECO stage, then side by side the A0 views, own checks and whole `signoff run`, and the B0 synthesis, ECOs, views, own checks (gate count, reroute probe, layer XOR, spare report) and whole `signoff run` (`SIGNOFF_ARGS=--record` writes the figures of both to `runs/signoff.csv`) |
+| `make signoff` | everything from a clean checkout for both revisions: the A0 flow to the GDS, the ECO stage, then one after the other the A0 views, own checks and whole `signoff run`, and the B0 synthesis, ECOs, views, own checks (gate count, reroute probe, layer XOR, spare report) and whole `signoff run` (`SIGNOFF_ARGS=--record` writes the figures of both to `runs/signoff.csv`) |
 | `make final-picture` | pictures of the routed block: M2 to M4, and the power grid on M7 to M9 |
 | `make path-picture`, `drop-maps` | the worst setup path of the select loop at SS drawn over the final A0 block, and the drop map of each rail of both revisions from the sign-off's terminal voltages, in mV |
 | `make pictures` | every picture of both blocks after `make signoff`, the layouts reduced to 64 colours in `build/pictures` (needs ImageMagick) |
