@@ -1,20 +1,21 @@
 # C0 after global routing
 
-# Repair on fresh global routes, with no flop sized up
+# Repair on fresh global routes, with no flop sized up for timing
 # The stage's own repair (skipped in C0, SKIP_INCREMENTAL_REPAIR) repairs
-# setup and hold in one call. In run 6 its setup moves sized a flop up from
-# SDFHx1 to SDFHx4, and from then on the stage's estimate put that flop's
-# clock about 440 ps late, also after an incremental route (run 7's first
-# start). The hold repair then put seven hold cells on its scan input and
-# five on the paths into its data input, and the routed block failed setup
-# there by 36 ps and that flop's minimum clock pulse width by 523 ps at
-# the sign-off. So the repairs of this stage may swap a flop's Vt, which
-# keeps its layout, but not its size, and each repair reads routes that the
-# one before it left complete: slews, then setup, then hold, then setup
-# again for what the hold cells cost. (Marking the flops dont_touch instead,
-# in run 7's second start, stopped the slew repair, which may then not
-# buffer their inputs.)
-set_dont_use [get_lib_cells {SDFHx2_ASAP7* SDFHx3_ASAP7* SDFHx4_ASAP7*}]
+# setup and hold in one call. In run 6 its repairs sized 16 flops up to
+# SDFHx4, and one of them was then clocked about 440 ps late by the stage's
+# estimate, also after an incremental route (run 7's first start), and about
+# 300 ps late at FF in the routed block, where it failed its minimum clock
+# pulse width by 523 ps. The hold repair had put seven hold cells on its scan
+# input and five on the paths into its data input, and it was the worst
+# setup miss. So the setup and hold repairs here may swap a flop's Vt, which
+# keeps its layout, but not its size. The slew repair keeps the larger flops:
+# barred there too (run 7's third start), setup began at -601 ps on 1,102
+# endpoints against run 6's -250 ps on 933. Each repair reads routes that
+# the one before it left complete: slews, then setup, then hold, then setup
+# again for what the hold cells cost. (Marking the flops dont_touch, in run
+# 7's second start, stopped the slew repair, which may then not buffer
+# their inputs.)
 proc c0_route_again {label} {
   global_route -start_incremental
   detailed_placement
@@ -23,6 +24,7 @@ proc c0_route_again {label} {
 }
 repair_design_helper
 c0_route_again repair_design
+set_dont_use [get_lib_cells {SDFHx2_ASAP7* SDFHx3_ASAP7* SDFHx4_ASAP7*}]
 puts "Setup repair on fresh global routes"
 repair_timing_helper -setup
 c0_route_again repair_setup

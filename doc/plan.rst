@@ -338,6 +338,6 @@ Every cell the repair inserts is the kit's largest hold cell, ``HB4xp67``, and s
 
 The clock gates stay where the tree builder puts them, with its latency-balancing delay buffers: its own balancing holds the gated registers within a few picoseconds of the others, while hanging the gates again on estimated arrivals left them 37 ps behind (runs/c0_cts_first.rst, run 5).
 A0's script hangs only the SRAMs, and the taps feed the SRAMs and the port registers' root.
-The repairs after global routing may not size a flop up, since a flop sized up in run 6 was clocked about 300 ps late in the routed block, and they repair setup and hold one after the other, each on fresh routes (runs/c0_route.rst).
+The setup and hold repairs after global routing may not size a flop up, since a flop sized up in run 6 was clocked about 300 ps late in the routed block, and they run one after the other, each on fresh routes (runs/c0_route.rst); the slew repair before them may still size flops.
 
 Run 6, routed as a measurement before fill and ECO, draws 20.36 mW in its standard cells at TT by the sign-off's power check, against A0's 30.99 mW, and holds 2,423 hold cells of 170.97 um2, against A0's 424.13 um2 (runs/c0_route.rst).

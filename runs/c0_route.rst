@@ -176,4 +176,11 @@ Run 7: repair on fresh routes, no flop sized up
 The C0 stage now skips its own repair (``SKIP_INCREMENTAL_REPAIR = 1``), and ``c0/grt_post.tcl`` repairs slews, then setup, then hold, then setup again, with an incremental route and a fresh estimate after each, before it sizes the hold cells.
 A first start of run 7, from run 6's tree at six threads, did only that, and its hold repair still began at -441.32 ps at the same scan input, after the incremental route that followed the setup repair; it was stopped there.
 A second start marked every flop and clock gate ``dont_touch`` for the repairs, and its slew repair stopped at once: the resizer may not put a buffer before a dont_touch load pin (``RSZ-3006``).
-The third start bars the larger flops (``SDFHx2`` to ``SDFHx4``) from the stage's repairs instead, so a flop may change its Vt, which keeps its layout, but not its size.
+A third start barred the larger flops (``SDFHx2`` to ``SDFHx4``) from all the stage's repairs instead, so that a flop could change its Vt, which keeps its layout, but not its size (eleven threads).
+Its global routing took 1,453 s, its slew repair put 1,191 buffers on 557 nets and resized 205 cells (run 6: 1,049, 537 and 249), and its setup repair then began at -600.6 ps on 1,102 endpoints, against run 6's -250 ps on 933.
+Barring flop sizes from the slew repair costs that much, since a flop then cannot drive its long nets itself.
+The run was stopped there, at the end of this session's time, so run 7 has no result.
+
+Run 6's repairs had sized 16 flops up to ``SDFHx4`` (52 had that size after the tree, 68 after routing), and only one of them was clocked late, so the size alone is not the cause, and which of the two repairs sized that flop was not read.
+``c0/grt_post.tcl`` now bars the larger flops only from the setup and hold repairs, after the slew repair; that is the next start, not yet run.
+If the late flop comes from the slew repair, that start will show it again.

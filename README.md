@@ -131,7 +131,7 @@ Runs 4 and 5 were not routed: run 4's global routing overflowed where the gated 
 Run 6 keeps the tree builder's own balancing (the gated registers lead the others by 12 ps), and its global routing ended without overflow.
 Its setup repair sized one age-matrix flop up to `SDFHx4`, whose clock then arrived about 300 ps late at FF in the routed block (it fails its minimum pulse width by 523 ps), and the hold repair loaded its inputs with hold cells: that flop is the worst setup miss, and the select loop misses by up to 31 ps (`u_entry_table/select_taken`), which the ECO stage's Vt swaps are still to take on.
 The FF hold misses are at the input ports, the scan inputs and the spares' chain, where cells sized down to the flow's 10 ps margin met the sign-off's own port reference and extraction about 20 ps short.
-Run 7 therefore bars the larger flops from the global-routing repairs, repairs setup and hold on fresh routes one after the other, and sizes hold cells to 15 ps above the margin.
+C0's global-routing stage therefore repairs setup and hold on fresh routes one after the other, bars the larger flops from those two repairs, and sizes hold cells to 15 ps above the margin; run 7, which barred them from the slew repair too, began its setup repair at -601 ps and was stopped, so the fix is not yet judged.
 
 The C0 bench is B0's bench, unchanged, and all its twelve runs pass on the C0 RTL.
 Of its 53 mutants, 49 are caught, 3 are proved equivalent and 1 survives, the same register front-end survivor as in A0.
