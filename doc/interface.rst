@@ -25,15 +25,16 @@ port           direction  description
 Each reset is released inside the unit through a two-stage synchroniser of its own clock.
 Hold ``rst_n`` low for at least four ``clk`` cycles and ``reg_rst_n`` low for at least four ``reg_clk`` cycles.
 The ``clk`` domain leaves reset on the third rising edge of ``clk`` after ``rst_n`` rises.
+``resolve_ready`` and ``alloc_ready`` rise just after that edge, so the first transfer can happen on the fourth.
 The ``reg_clk`` domain leaves reset on the third rising edge of ``reg_clk`` after ``reg_rst_n`` rises, and a request that is held high across the release is accepted on that edge (see Register handshake).
 
 While the ``clk`` domain is in reset:
 
 - ``resolve_ready`` and ``alloc_ready`` are low, so no transfer happens on those ports,
-- ``squash_valid``, ``restore_valid`` and ``repair_valid`` are low and every data output of those ports is zero,
+- ``squash_valid``, ``restore_valid`` and ``repair_valid`` are low and every data output of those ports is zero, from the first rising edge of ``clk`` at which ``rst_n`` is low, because these outputs are registered,
 - every entry is freed without a squash, and every block allocated before the reset is cancelled (see Back-end rules),
 - the control register returns to its reset value and the counters are cleared,
-- a register request is held and not acknowledged (see Register handshake).
+- a register request that has not been performed is held and not acknowledged (see Register handshake).
 
 A transfer at a rising edge of ``clk`` at which ``rst_n`` is already low is dropped, even though ``resolve_ready`` or ``alloc_ready`` may not have fallen yet. It counts as cancelled by the reset.
 
@@ -42,7 +43,7 @@ The fill bus has no reset. ``fill_out_valid`` and ``fill_out_data`` follow ``fil
 A reset of the ``reg_clk`` domain alone returns both halves of the register handshake to idle, with ``reg_ack`` low.
 It leaves the entries, the control register and the counters unchanged.
 The half of the handshake on ``clk`` enters reset two ``clk`` edges after ``reg_rst_n`` falls, so an access can still be performed on the first two rising edges of ``clk`` after the fall.
-It leaves reset four ``clk`` edges after the ``reg_clk`` domain has left reset, and a request that the reset aborted is never performed after it.
+It leaves reset no later than the second rising edge of ``clk`` after the ``reg_clk`` domain has left reset, and a request that the reset aborted is never performed after it.
 A request that meets the reset is therefore performed completely or not at all.
 A write of ``CONTROL`` either sets ``count_enable`` and performs its clear, or does neither.
 Since ``reg_ack`` is low after the reset in both cases, read ``CONTROL`` back if you need to know which.
@@ -273,7 +274,7 @@ Its live slots are the branch slots of ``alloc_slots``, none of them resolved.
 The back end may resolve the block's branches from cycle *a* + 1 on.
 
 An entry is freed when every live branch slot in it is resolved, or when it is squashed.
-An entry freed in cycle *f* is no longer valid in cycle *f*, and it is offered on ``alloc_block`` from cycle *f* + 1 at the earliest.
+An entry freed in cycle *f* is no longer valid in cycle *f*, and it counts as free for ``alloc_block`` from cycle *f* + 1.
 A correct resolution in cycle 0 that resolves the last live slot frees the entry in cycle 3.
 A select in cycle 2 frees the squashed entries in cycle 3, and the selected entry in cycle 4 if the selected slot was its last unresolved live slot.
 A block with no branch slots is valid in cycle *a* + 2 only.
@@ -353,7 +354,8 @@ The counters are 32 bits wide and wrap.
 They count only while ``count_enable`` is 1.
 An event reaches its counter within three ``clk`` cycles, so a read returns the count of every event at least three ``clk`` cycles older than the request and may include newer ones.
 Restore busy is high while a mispredict is anywhere between cycle 1 and cycle 5 above.
-The number of valid entries may lag the entries by up to three cycles.
+Every field of ``STATUS`` may lag by up to three cycles.
+After a ``clk`` reset, ``STALL_COUNT`` also counts the cycles that begin on the first and second rising edges of ``clk`` after ``rst_n`` rises, if ``alloc_valid`` is high in them.
 
 Register handshake
 ~~~~~~~~~~~~~~~~~~
@@ -386,6 +388,9 @@ An access whose ``clk`` side meets the start of a ``clk`` reset takes one of two
 - it is performed once after the ``clk`` half of the handshake has left reset.
 
 In both cases ``reg_ack`` rises once.
+An access can still be performed on the first rising edge of ``clk`` at which ``rst_n`` is low.
+It then reads the values from before the reset, and the reset wins over its write.
+An access performed before the reset is acknowledged at its usual time, even while the ``clk`` domain is in reset.
 
 Conflicts
 ---------
@@ -397,7 +402,7 @@ two mispredicts for one block in one cycle                       the lower slot 
 mispredicts for several blocks in one cycle                      the oldest block is selected, the others are squashed with their blocks
 a mispredict and a correct resolution of one block in one cycle  the correct one marks its slot, the mispredict pends as usual
 an allocation and a select                                       the allocation of the cycle before the select is dropped and reported in ``squash_mask``
-an entry freed and the same number offered                       offered from the cycle after it is freed, never in the same cycle
+an entry freed and the same number offered                       free for ``alloc_block`` from the cycle after it is freed, never in the same cycle
 a snapshot write and a read of one SRAM row                      cannot happen, since a selected entry is not offered until after its read
 a register access and counter events                             the order is free within three cycles
 a clear and a counter event                                      the clear wins
@@ -481,8 +486,7 @@ A write of ``CONTROL`` that meets a reset of either domain then sets ``loop_supp
 Resets in the held cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The restore and repair outputs are registered, so a reset of the ``clk`` domain acts on them at the first rising edge of ``clk`` at which ``rst_n`` is low.
-If ``rst_n`` falls during the first cycle of a restore, the held cycle is not presented, and from that edge both valids are low and every data output is zero.
+If ``rst_n`` falls during the first cycle of a restore, the held cycle is not presented.
 If ``rst_n`` falls during the held cycle, the held cycle is presented to its end.
 A restore that has not reached the port when the reset starts never appears.
 The reset returns ``loop_suppress`` to 0.
