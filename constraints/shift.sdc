@@ -20,8 +20,10 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # Shifting
-# scan_en high selects SI on every scan flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free and timed as a port with the 4000 ps budget below, so
+# that a change of scan_en settles at every scan flop's SE pin and every clock
+# gate's test enable before the next edge. The functional inputs of the scan
+# flops are then timed too, at 10 ns.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

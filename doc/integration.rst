@@ -44,7 +44,7 @@ ports                                       edge    budget outside
 ``resolve_*``                               west    560 ps in and out
 ``squash_*``                                west    560 ps out
 ``reg_*``                                   west    1.6 ns in and out, on ``reg_clk``
-``scan_*``                                  west    560 ps
+``scan_in*``, ``scan_out*``                 west    560 ps
 ``alloc_*``                                 east    420 ps in and out
 ``restore_*``, ``repair_*``                 east    450 ps out
 ``fill_in_*``                               south   500 ps in
@@ -52,6 +52,7 @@ ports                                       edge    budget outside
 ==========================================  ======  ===================
 
 In mode ``shift`` both clocks run at 100 MHz and every port has 4 ns outside the block.
+``scan_en`` is held at 0 in mode ``func`` and timed in mode ``shift`` only, with that 4 ns budget.
 The budgets are the same in B0.
 B0 also reads ``reg_wdata[2]`` in the ``clk`` domain during a write of ``CONTROL``, so you must keep ``reg_wdata`` stable until ``reg_ack`` rises, as the handshake already requires.
 
@@ -100,6 +101,7 @@ Test
 ----
 
 ``scan_en`` high selects the scan input of every flop and enables every clock gate.
+Change it no later than 4 ns after a rising edge of ``clk``, as the shift constraints time it, and it reaches every scan flop and clock gate before the next edge at 10 ns.
 Chains 0 to 15 shift on ``clk`` and chain 16 on ``reg_clk``, each from ``scan_in[c]`` to ``scan_out[c]``.
 ASAP7 scan flops have only an inverted output, so the data inverts at every stage of a chain.
 The reset synchronisers are not on any chain, so hold ``rst_n`` and ``reg_rst_n`` high while you shift.

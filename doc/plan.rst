@@ -87,12 +87,14 @@ clock        port     ``func``  ``shift``  sinks
 ``reg_clk``  reg_clk  4.0 ns    10 ns      register front end and its synchronisers
 ===========  =======  ========  =========  ==========================================================================
 
-Mode ``func`` holds ``scan_en`` at 0 and mode ``shift`` holds it at 1.
+Mode ``func`` holds ``scan_en`` at 0.
+Mode ``shift`` leaves it free and times it as a port with that mode's 4 ns budget, so the ``scan_en`` tree to every scan flop and clock-gate test enable is bounded.
 Both resets are asserted asynchronously and released through ``hru_reset_sync`` in their own domain.
 Every other flop has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset.
 The ``clk`` half of the register handshake is reset by both domains.
 Its reset asserts from ``reg_rst_n`` through the asynchronous clear of a synchroniser in ``clk``, whose data input is the ``reg_clk`` domain's own synchronised reset.
 That reset and the ``clk`` domain's own reset each pass two more ``clk`` flops before they reach the handshake's synchronous logic, so neither can change inside its setup window.
+The access and the acknowledge that it sets stop once the first of the two ``clk`` reset flops is low, so no access is performed after the edge at which the reset clears the registers that it reads and writes.
 The handshake's acknowledge belongs to the register port's reset and holds while the ``clk`` domain is in reset, so a ``clk`` reset never repeats a finished access.
 The age matrix, the SRAM write registers and the restore context have no reset, because valid bits qualify all of them.
 The fill pipeline has no reset, so that a reset of the core loses no fill beat.

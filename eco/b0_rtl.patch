@@ -75,7 +75,7 @@ diff -ruN a/rtl/hru_regs.sv b/rtl/hru_regs.sv
  );
  
    localparam logic [5:0] ADDRESS_ID         = 6'h00;
-@@ -188,6 +190,16 @@
+@@ -190,6 +192,16 @@
        count_enable <= hold_wdata[0];
    end
  
@@ -92,7 +92,7 @@ diff -ruN a/rtl/hru_regs.sv b/rtl/hru_regs.sv
    // Register the events, then their sums
    logic               alloc_event;
    logic               stall_event;
-@@ -200,7 +212,7 @@
+@@ -202,7 +214,7 @@
    always_ff @(posedge clk) begin
      alloc_event <= alloc_accept;
      stall_event <= alloc_stall;
@@ -101,7 +101,7 @@ diff -ruN a/rtl/hru_regs.sv b/rtl/hru_regs.sv
      resolve_event <= resolve_count;
      mispredict_event <= mispredict_count;
      squash_event <= squash_mask;
-@@ -250,7 +262,7 @@
+@@ -252,7 +264,7 @@
    always_comb begin
      case (hold_addr)
        ADDRESS_ID:         read_value = ID_VALUE;

@@ -293,7 +293,7 @@ diff -ruN a/tb/hru_tb.sv b/tb/hru_tb.sv
  
      // Hold the request four more reg_clk cycles with other data, and pulse rst_n meanwhile
      reg_wdata <= 32'hffff_fffe;
-@@ -2452,14 +2532,14 @@
+@@ -2530,14 +2610,14 @@
        endcase
        next_cycle();
  
@@ -311,7 +311,7 @@ diff -ruN a/tb/hru_tb.sv b/tb/hru_tb.sv
            fail($sformatf("allocation taken in cycle %0d of a mispredict", n));
        end
        run_idle(2);
-@@ -2500,9 +2580,9 @@
+@@ -2578,9 +2658,9 @@
        add_resolution(1, other, 1, 1'b1);
        apply_resolutions();
        drive_alloc(4'b0001, random_snapshot(), random_repair());
@@ -323,7 +323,7 @@ diff -ruN a/tb/hru_tb.sv b/tb/hru_tb.sv
            fail($sformatf("allocation taken in cycle %0d after X", n));
        end
        run_idle(4);
-@@ -2610,6 +2690,211 @@
+@@ -2688,6 +2768,211 @@
      drain();
    endtask
  
@@ -535,7 +535,7 @@ diff -ruN a/tb/hru_tb.sv b/tb/hru_tb.sv
    // Rebuild vectors from the reference model
    logic [1423:0] vectors [VECTOR_LIMIT];
  
-@@ -2775,6 +3060,7 @@
+@@ -2853,6 +3138,7 @@
        "fill": test_fill();
        "random": test_random();
        "vectors": test_vectors();

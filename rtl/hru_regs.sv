@@ -154,7 +154,9 @@ module hru_regs #(
     .q   (request_sync)
   );
 
-  assign handshake_active = core_settled_n && handshake_settled_n;
+  // Stop accesses from the first clk edge of a clk reset on, the edge at
+  // which the registers that they read and write are cleared.
+  assign handshake_active = core_settle && core_settled_n && handshake_settled_n;
 
   // Perform the access once, on the rising request.
   // The request synchroniser has no reset and can still show an aborted
@@ -167,7 +169,7 @@ module hru_regs #(
   always_ff @(posedge clk) begin
     if (!handshake_settled_n)
       core_acknowledge <= 1'b0;
-    else if (core_settled_n)
+    else if (core_settle && core_settled_n)
       core_acknowledge <= request_sync;
   end
 

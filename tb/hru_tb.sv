@@ -1825,15 +1825,22 @@ module hru_tb;
     drain();
   endtask
 
-  // Sweep the start of a clk reset across the clk-side part of a CONTROL write. Either the
-  // write lands before the reset, which then wins, or once after it.
+  // Sweep the start of a clk reset across the clk-side part of a CONTROL write, then of a
+  // counter read. Either the access is performed before the reset, which then wins over a
+  // write and leaves a read with the count from before it, or once after the clk domain
+  // has left reset.
   task automatic clk_reset_meets_access();
     logic [31:0] value;
     logic [31:0] control;
     logic [31:0] count;
+    logic [31:0] count_before;
+    logic [5:0]  address;
     int block;
     int earlier;
     int later;
+    int waited;
+    bit left_reset;
+    bit acked_after;
 
     phase("clk reset swept across a CONTROL write");
     reg_random = 1'b0;
@@ -1877,6 +1884,77 @@ module hru_tb;
     phase($sformatf("%0d writes landed before the reset, %0d after it", earlier, later));
     if (earlier == 0 || later == 0)
       fail("the sweep never straddled the clk-side access");
+
+    // Read a counter that is not zero while rst_n falls, ALLOC_COUNT and RESOLVE_COUNT in turn
+    phase("clk reset swept across a counter read");
+    earlier = 0;
+    later = 0;
+    for (int step = 0; step < 40; step++) begin
+      address = step % 2 == 0 ? 6'h03 : 6'h04;
+      repeat (1 + step % 3) begin
+        allocate(4'b0001, block);
+        resolve_one(block, 0, 1'b0);
+      end
+      run_idle(6);
+      reg_raw(1'b0, address, '0, count_before);
+      if (count_before == 32'd0)
+        fail($sformatf("counter 0x%02h reads 0 after allocations", address));
+
+      @(reg_stepped);
+      #0.3;
+      reg_req <= 1'b1;
+      reg_write <= 1'b0;
+      reg_addr <= address;
+      left_reset = 1'b0;
+      acked_after = 1'b0;
+      fork
+        begin
+          #(4.0 + 0.2 * step);
+          rst_n = 1'b0;
+          repeat (20) @(stepped);
+          #(period_ns * 0.4);
+          rst_n = 1'b1;
+          do @(stepped); while (in_reset);
+          left_reset = 1'b1;
+        end
+        begin
+          waited = 0;
+          do begin
+            @(reg_stepped);
+            waited++;
+            if (waited > 60) begin
+              fail($sformatf("no reg_ack for the read of 0x%02h", address));
+              break;
+            end
+          end while (!seen_ack);
+          acked_after = left_reset;
+          value = seen_rdata;
+          reg_req <= 1'b0;
+          waited = 0;
+          do begin
+            @(reg_stepped);
+            waited++;
+            if (waited > 30) begin
+              fail("reg_ack stays high after the request fell");
+              break;
+            end
+          end while (seen_ack);
+        end
+      join
+
+      if (value == count_before)
+        earlier++;
+      else if (value == 32'd0 && acked_after)
+        later++;
+      else
+        fail($sformatf("counter 0x%02h read %0d, %0d before the clk reset, acknowledged %s the clk domain left reset",
+                       address, value, count_before, acked_after ? "after" : "before"));
+      wait_out_of_reset();
+      run_idle(2);
+    end
+    phase($sformatf("%0d reads performed before the reset, %0d after it", earlier, later));
+    if (earlier == 0 || later == 0)
+      fail("the sweep never straddled the clk-side read");
 
     // Clear the counters, so the scoreboard counts from here
     reg_write_word(6'h01, 32'h3);
