@@ -50,6 +50,14 @@ set_input_delay {*}$register_clock -min 0 $register_inputs
 set_output_delay {*}$register_clock -max 4000 $register_outputs
 set_output_delay {*}$register_clock -min 0 $register_outputs
 
+# Scan enable to chain 16
+# Chain 16 shifts on reg_clk, which this SDC leaves unrelated to clk, so
+# scan_en's budget on clk cannot time its flops, and the crossing bound below
+# would hold them to one functional period. They are bounded from the pin to
+# the shift period instead, so that the 4000 ps outside the block and the
+# scan_en tree inside it fit one 10 ns test cycle.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en] -to [get_clocks reg_clk]
+
 # Resets
 # rst_n and reg_rst_n assert asynchronously and are released through two-flop
 # reset synchronisers, so only the wire to the first stages is bounded, to the

@@ -14,6 +14,8 @@ puts "Before the repair"
 report_tns
 report_wns
 report_worst_slack -min
+set slew_violations [sta::max_slew_violation_count]
+puts "Slew violations: $slew_violations"
 
 # Find Vt swaps for the failing paths
 # A swap between flavours of one cell leaves the placement and the wires as
@@ -52,6 +54,40 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Vt swap: $undone other changes undone"
+
+# Undo the swaps that take an input over the slew limit
+# A faster flavour has more input capacitance, and at the far end of a long
+# routed net that can raise the slew past the Liberty's 320 ps limit. The
+# resizer does not judge the slew at the loads, so each swapped cell's inputs
+# are checked here, with 5 ps of margin.
+set slew_limit 315
+proc slew_over {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      utl::error FLW 981 "no timing pin $name"
+    }
+    if {[get_property $pin slew_max] > $::slew_limit} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set slew_undone 0
+foreach inst [$block getInsts] {
+  set old [dict get $before [$inst getName]]
+  if {$old ne [$inst getMaster] && [slew_over $inst]} {
+    puts "Vt swap: [$inst getName] back to [$old getName] for its input slew"
+    $inst swapMaster $old
+    incr slew_undone
+  }
+}
+puts "Vt swap: $slew_undone swaps undone for slew"
 
 # Swap the rest of the failing paths by hand
 # The resizer stops a few ps short on the select loop with cells of the path
@@ -100,7 +136,7 @@ for {set round 0} {$round < 200} {incr round} {
     set old [[$inst getMaster] getName]
     replace_cell $cell [$master getName]
     set now [get_property [lindex [find_timing_paths -to $end -path_delay max] 0] slack]
-    if {$now > $slack} {
+    if {$now > $slack && ![slew_over $inst]} {
       puts "Vt swap by hand: [$inst getName] to [$master getName], [get_full_name $end] from $slack to $now ps"
       set slack $now
       incr by_hand
@@ -115,6 +151,13 @@ for {set round 0} {$round < 200} {incr round} {
   }
 }
 puts "Vt swap by hand: $by_hand cells"
+
+# Stop if the swaps add a slew violation anywhere
+set slew_after [sta::max_slew_violation_count]
+puts "Slew violations: $slew_violations before the swaps, $slew_after after"
+if {$slew_after > $slew_violations} {
+  utl::error FLW 982 "the Vt swaps add [expr {$slew_after - $slew_violations}] slew violations"
+}
 
 # List the Vt swaps
 set swapped 0
