@@ -8,29 +8,78 @@ source $::env(PROJECT_DIR)/eco/b0_spares.tcl
 global_route -start_incremental
 
 # Control write in both polarities
-# The write enable of CONTROL is an OR of the complements of access,
-# hold_write and the address decode, and its inverter gives the true form.
-set access_n [inverse [$block findNet u_regs/access]]
+# Synthesis builds the write enable of CONTROL in one of two shapes. Either it
+# is an OR of the complements of access, hold_write and two address terms, or
+# access meets the address terms that decode bits 0 and 2 to 5 in an AND, whose
+# complement an OR joins with hold_write's complement and address bit 1. The
+# address is CONTROL exactly when every term holds, so decode_n lists the
+# complements and decode the true forms that the read-back below ANDs.
+set access [$block findNet u_regs/access]
 set hold_write_n [pin_net [find_inst u_regs/hold_write*] QN]
-set write_gate ""
-foreach iterm [$access_n getITerms] {
+set access_gate ""
+foreach iterm [$access getITerms] {
   set inst [$iterm getInst]
-  if {[$iterm isInputSignal] && [string match OR* [[$inst getMaster] getName]] && $hold_write_n in [inputs $inst]} {
-    set write_gate $inst
+  if {[$iterm isInputSignal] && [string match AND* [[$inst getMaster] getName]]} {
+    set access_gate $inst
   }
 }
-if {$write_gate eq ""} {
-  utl::error FLW 960 "no gate combines access and hold_write into the CONTROL write"
+set write_gate ""
+set decode_n {}
+set decode {}
+if {$access_gate eq ""} {
+  set access_n [inverse $access]
+  foreach iterm [$access_n getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match OR* [[$inst getMaster] getName]] && $hold_write_n in [inputs $inst]} {
+      set write_gate $inst
+    }
+  }
+  if {$write_gate eq ""} {
+    utl::error FLW 960 "no gate combines access and hold_write into the CONTROL write"
+  }
+  foreach net [inputs $write_gate] {
+    if {$net ni [list $access_n $hold_write_n]} {
+      lappend decode_n $net
+    }
+  }
+} else {
+  set access_term [pin_net $access_gate Y]
+  foreach iterm [$hold_write_n getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match OR* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach net [inputs $inst] {
+      if {[source_of $net] eq [list $access_term 1]} {
+        set write_gate $inst
+      }
+    }
+  }
+  if {$write_gate eq ""} {
+    utl::error FLW 960 "no gate combines access and hold_write into the CONTROL write"
+  }
+  foreach net [inputs $access_gate] {
+    if {$net ne $access} {
+      lappend decode $net
+    }
+  }
+  foreach net [inputs $write_gate] {
+    if {$net eq $hold_write_n || [source_of $net] eq [list $access_term 1]} {
+      continue
+    }
+    lassign [source_of $net] source inverted
+    if {!$inverted} {
+      utl::error FLW 962 "address term [plain [$net getName]] of the CONTROL write has no complement to hand"
+    }
+    lappend decode $source
+  }
+  if {[llength $decode] != 4} {
+    utl::error FLW 961 "the CONTROL write has [llength $decode] address terms, not 4"
+  }
 }
 set control_write_n [pin_net $write_gate Y]
 set control_write [inverse $control_write_n]
-set decode_n {}
-foreach net [inputs $write_gate] {
-  if {$net ni [list $access_n $hold_write_n]} {
-    lappend decode_n $net
-  }
-}
-if {[llength $decode_n] != 2} {
+if {$access_gate eq "" && [llength $decode_n] != 2} {
   utl::error FLW 961 "the CONTROL write has [llength $decode_n] address terms, not 2"
 }
 
@@ -117,16 +166,30 @@ if {![string match AOI21* [[$read_gate getMaster] getName]]} {
   utl::error FLW 963 "bit 2 of the read data is not driven by an AOI21"
 }
 lassign [middle [list $read_gate]] x y
-set decode [nearest_spare nor2 $x $y]
-attach $decode A [lindex $decode_n 0]
-attach $decode B [lindex $decode_n 1]
-use $decode "address is CONTROL"
+if {[llength $decode_n]} {
+  set is_control [nearest_spare nor2 $x $y]
+  attach $is_control A [lindex $decode_n 0]
+  attach $is_control B [lindex $decode_n 1]
+} else {
+  set pair {}
+  foreach {first second} $decode {
+    set nand [nearest_spare nand2 $x $y]
+    attach $nand A $first
+    attach $nand B $second
+    use $nand "address terms [plain [$first getName]] and [plain [$second getName]], inverted"
+    lappend pair [output_net $nand Y b0_control_term_[llength $pair]]
+  }
+  set is_control [nearest_spare nor2 $x $y]
+  attach $is_control A [lindex $pair 0]
+  attach $is_control B [lindex $pair 1]
+}
+use $is_control "address is CONTROL"
 set read_inv [nearest_spare inv $x $y]
 attach $read_inv A [pin_net $read_gate A2]
 use $read_inv "complement of read term A2"
 set read_aoi [nearest_spare aoi22 $x $y]
 attach $read_aoi A1 $suppress
-attach $read_aoi A2 [output_net $decode Y b0_control_read]
+attach $read_aoi A2 [output_net $is_control Y b0_control_read]
 attach $read_aoi B1 [output_net $read_inv Y b0_read_term_n]
 attach $read_aoi B2 [pin_net $read_inv Y]
 attach $read_gate A2 [output_net $read_aoi Y b0_read_term]
