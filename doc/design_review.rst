@@ -272,4 +272,4 @@ The plan for revision C0, which gates idle register banks and removes hold-repai
      - Building C0 inside ``make signoff`` puts its detailed routing (about 30 GB) beside the A0 and B0 sign-offs, which already ran out of 47 GB with three sign-offs side by side.
      - serious
      - C0 has targets of its own (``make c0-synth`` to ``c0-cts``, ``c0-grt``, ``c0-route``, ``c0-finish``, ``c0-eco`` and ``make signoff-c0``), outside ``make signoff``, and its routing is to run alone. The release run is to be split at a stage boundary by plan.
-     - open: the targets exist, but release 1.3 has not been run
+     - open: the targets exist, but no release run has built C0 yet

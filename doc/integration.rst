@@ -85,16 +85,16 @@ The block's own static drop is limited to 3% of the 0.7 V supply on each rail, w
 It is judged by the sign-off's drop check (``ir``), which takes each SRAM at its own Liberty power on that workload, about 5 mW each and 59.7 mW for the twelve, and adds nothing to it.
 The specification counts 1.5 mW for each SRAM, so a drop within 3% at the Liberty power is within it at 1.5 mW too.
 The grid was sized for this limit from a drop budget in the implementation plan (Power grid).
-On the release 1.1 blocks the check gave the following (runs/power_ir_1_1.rst):
+On the release 1.3 blocks the check gave the following (runs/release_1_3.rst):
 
 ========  ==============  ================  ================
 revision  workload power  ``VDD``           ``VSS``
 ========  ==============  ================  ================
-A0        90.70 mW        2.37% (16.6 mV)   1.69% (11.8 mV)
-B0        90.65 mW        2.37% (16.6 mV)   1.68% (11.8 mV)
+A0        91.33 mW        2.38% (16.7 mV)   1.76% (12.3 mV)
+B0        91.29 mW        2.38% (16.7 mV)   1.76% (12.3 mV)
 ========  ==============  ================  ================
 
-In both revisions the worst ``VDD`` point is an SRAM of the south row and the worst ``VSS`` point an SRAM clock buffer of the north row.
+In both revisions the worst ``VDD`` point is an SRAM of the south row, and the worst ``VSS`` point lies at the north edge, at the clock buffer of an SRAM of the north row or a hold buffer beside it.
 The drop in the grid above the block adds to the block's own drop and must be budgeted by the level above.
 
 Test

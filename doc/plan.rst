@@ -125,7 +125,7 @@ entries  cells   matrix cells  flops          area um2
 
 The cells include the twelve SRAMs and the area includes their 3,302 um2 of Liberty area.
 With 92 entries the matrix holds 4,186 pair flops, and the select plane compares 92 pending bits for each of 92 entries in one cycle.
-The qualified pending copies added later bring the flop count to 10,260.
+The qualified pending copies added later bring the flop count to 10,264 in synthesis.
 
 Floorplan
 ---------
@@ -136,14 +136,14 @@ The floorplan step computes it from the synthesis result, so the outline follows
 =========================  ===========================================
 figure                     value
 =========================  ===========================================
-standard cells             7,605 um2, with 10,260 flops at SDFHx1 size
+standard cells             7,621 um2, with 10,264 flops at SDFHx1 size
 SRAMs                      12 x 8.36 x 33.6 um = 3,371 um2
-core at 46%                169.452 x 142.56 um (24,157 um2)
-die, with 2.16 um margins  173.772 x 146.88 um (25,524 um2)
+core at 46%                169.344 x 142.56 um (24,142 um2)
+die, with 2.16 um margins  173.664 x 146.88 um (25,508 um2)
 =========================  ===========================================
 
 The core is 1.19 wide to 1 tall and the die 1.18, rather than exactly 1.2, because both sides are snapped to the row height and the placement grid.
-This die is the specification's outline at RTL freeze, and the floorplan check holds every run to its area and to 1.2 wide to 1 tall within 2%.
+The specification's outline at RTL freeze is a die of at most 25,524 um2, the die of the netlist frozen then, and the floorplan check holds every run within it and to 1.2 wide to 1 tall within 2%.
 In x, the two SRAM rows take 6 x 8.36 um plus three channels of 8.1 um and halos, about 77 um at the east edge.
 That leaves about 92 um for the west band (10 um) and the guide of the matrix and entry table, which is 80 by 114 um and starts about half full.
 

@@ -46,4 +46,7 @@ c0_cts_first       C0 run 1, clock tree, gates only     0 (flow)           0    
 c0_cts_first       C0 run 2, clock tree, hold causes    -9.3 (flow)        -0.009     -0.9       not run   not run  12,232 (51%)                  not run
 c0_route           C0 run 6, global route               -136.8 (guides)    not run    -53.6      0         not run  12,596 (52%)                  not run
 c0_route           C0 run 6, routed, before fill        -35.9 (sign-off)   -0.34      -11.2      0         not run  12,596 (52%)                  not run
+release_1_3        make eco-timing, first A0 sign-off   -3,895 (shift)     -181.1     +1.8       0         0        12,802 (53%)                  not kept
+release_1_3        second ECO stage, A0 sign-off        +3.8 (sign-off)    0          +1.8       0         0        12,802 (53%)                  2.38 / 1.76
+release_1_3 (B0)   same run, B0 ECO and sign-off        +3.8 (sign-off)    0          +1.7       not run   0        as release_1_3                2.38 / 1.76
 =================  ===================================  =================  =========  =========  ========  =======  ============================  =============

@@ -4,7 +4,39 @@ Melaleuca-HRU is the branch history rewind unit of a server core, implemented as
 It keeps a 512-bit predictor history snapshot and 256 bits of repair metadata for each of 92 fetch blocks in flight, in twelve `fakeregfile_128x64` two-port SRAMs.
 When a branch resolves as mispredicted, it selects the oldest mispredicted branch in one cycle from a 92-entry age matrix, squashes everything younger, rebuilds the 36 folded histories, the path history and the head pointer as they stood just after that branch, and returns them with a repair packet five cycles after the resolution reached its pins.
 
-![Routed A0 block (releases 1.1 and 1.2 draw the same picture): SRAM rows at the north-east and south-east corners, the select logic in the west half, M2 to M4 shown](runs/images/release_1_1.png)
+![Routed A0 block of release 1.3: SRAM rows at the north-east and south-east corners, the select logic in the west half, M2 to M4 shown](runs/images/release_1_3.png)
+
+## Release 1.3
+
+Release 1.3 is commit `fededd6`, and both revisions are signed off.
+It changes the RTL and the shift constraints, and rebuilds A0 from the RTL and B0 on the new A0 block (runs/release_1_3.rst):
+
+- A register access stops at the first `clk` edge of a `clk` reset. Before, a read could still be performed on the second edge, on counters that the first edge had cleared, and return zero inside the reset. The bench's sweep of a `clk` reset across a register access now reads counters too, and it fails 7 of its 40 reads on the release 1.2 RTL, which is the reason that the RTL freeze asks for.
+- `scan_en` is timed in mode `shift`, with that mode's 4 ns port budget. Before, both modes held it constant, so no check bounded its tree to the scan flops and clock gates.
+
+The build ran at eight threads from a fresh checkout with an empty `build/`, in stages (`make eco-timing`, the A0 views, own checks and sign-off, then `make signoff-b0`), each sign-off with `--record`, and each configuration then had a `signoff run --release`, A0's beside the B0 record run and B0's alone.
+runs/signoff.csv holds the record runs' figures.
+
+| revision | `signoff run --record` | `signoff run --release` |
+|---|---|---|
+| A0 (`hru`) | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
+| B0 (`hru_b0`) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
+
+The new netlist differs from release 1.2's in more than the two AND terms of the change: synthesis and placement gave 66,857 placed cells where release 1.2 had 65,533, 10% more wire, and a die two placement sites narrower (173.664 x 146.88 um), whose supply pins are unchanged.
+The first sign-off of the new block failed on two items, which the flow now handles.
+Chain 16 shifts on `reg_clk`, which the `clk`-to-`reg_clk` crossing bound held to 1,111 ps from `scan_en`, so the shift SDC now bounds `scan_en` to those flops from the pin to the 10 ns shift period.
+One select-loop input read 325 ps of slew, 5 ps over the limit, at the far end of a long branch, so the ECO stage now undoes a Vt swap that raises an input over 315 ps and swaps the net's driver instead.
+The B0 suppress-bit change finds the `CONTROL` write in the shape that the new synthesis gives it, and takes 17 spare gates where it took 14.
+
+The pictures below come from the release 1.3 blocks, drawn by the scripts of `make pictures`.
+The worst setup path at SS, from `u_age_matrix/pending_band[294]` to `u_entry_table/select_hash[2]` with 3.8 ps of slack on the sign-off's extraction, runs from an age-matrix flop at the north edge east between the SRAM rows, back west, and south-east to the select registers beside the south SRAM row.
+The drop maps come from the sign-off's terminal voltages, with their scale in mV.
+
+![Worst setup path of the select loop at SS, with its nets in yellow and its cells in magenta, over the A0 block](runs/images/release_1_3_select_path.png)
+
+![Static drop on VDD of the A0 block, 0 to 16.7 mV, worst at an SRAM of the south-east row](runs/images/release_1_3_vdd_drop.png)
+
+![Static rise on VSS of the A0 block, 0 to 12.3 mV, worst at a hold buffer beside an SRAM clock buffer of the north-east row](runs/images/release_1_3_vss_drop.png)
 
 ## Release 1.2
 
@@ -31,16 +63,6 @@ The incremental netlist takes the fresh synthesis at the 56 points that the B0 p
 Equivalence then proves the B0 layout equal to the incremental netlist at all 10,433 register next states and 1,357 outputs, and the rtl check proves the same layout equal to the B0 RTL.
 A cone kept from A0 where B0 does change the logic would fail equivalence, because the layout carries the change.
 
-The pictures below were drawn by `make pictures` from the release 1.1 A0 block, and the same scripts on the release 1.2 block give the same pixels.
-The worst setup path at SS, from `u_age_matrix/pending_band[294]` to `u_entry_table/select_hash[8]` with 3.1 ps of slack on the sign-off's extraction, runs from an age-matrix flop near the middle of the block through the west half to the select registers beside the south SRAM row.
-The drop maps come from the sign-off's terminal voltages, with their scale in mV.
-
-![Worst setup path of the select loop at SS, with its nets in yellow and its cells in magenta, over the west part of the A0 block](runs/images/release_1_1_select_path.png)
-
-![Static drop on VDD of the A0 block, 0 to 16.6 mV, worst at an SRAM of the south-east row](runs/images/release_1_1_vdd_drop.png)
-
-![Static rise on VSS of the A0 block, 0 to 11.8 mV, worst at an SRAM clock buffer of the north-east row](runs/images/release_1_1_vss_drop.png)
-
 ## Release 1.1
 
 Release 1.1 is commit `5a8cf0e`.
@@ -64,27 +86,27 @@ The RTL is frozen (see the plan, RTL freeze), so a later RTL change needs a reas
 
 ## Targets and results, A0
 
-The figures come from the release 1.2 run (runs/release_1_2.rst), and equal release 1.1's.
+The figures come from the release 1.3 run (runs/release_1_3.rst).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns) at SS, 30 ps setup uncertainty, 5% OCV | met: +3.1 ps worst setup slack at SS in `func`, on the select loop, after 46 Vt swaps on the routed block; met at TT and FF and in `shift` | `signoff run`, check slack |
-| hold at SS and FF, 8 ps | met | met in both modes at SS, TT and FF; worst +1.9 ps at FF | same run |
+| core clock | 900 MHz (1.111 ns) at SS, 30 ps setup uncertainty, 5% OCV | met: +3.8 ps worst setup slack at SS in `func`, on the select loop, after 19 Vt swaps on the routed block; met at TT and FF and in `shift`, where `scan_en` is timed with its 4 ns budget | `signoff run`, check slack |
+| hold at SS and FF, 8 ps | met | met in both modes at SS, TT and FF; worst +1.8 ps at FF | same run |
 | register clock | 250 MHz, asynchronous | met; crossings through two-flop synchronisers, bounded at one `clk` period | same run, checks slack and crossings |
 | port budgets | 560, 420, 450, 500 ps and 1.6 ns, from the mean clock arrival | budgets as specified; every port register within 5% of the period of the mean arrival in both modes at every corner | same run, checks sdc and clocks |
-| clock tree | SRAMs on the register tree, output clock gates beside their registers | `clk` flops 341.5 ps mean at SS (spread 69.5 ps), SRAM pins 327.7 ps mean, `reg_clk` 67.6 ps; gates 0.5 to 19.3 um from their registers' centre, on estimated wires after the tree | `make clock-report` |
+| clock tree | SRAMs on the register tree, output clock gates beside their registers | `clk` flops 340.8 ps mean at SS (spread 56.2 ps), SRAM pins 324.4 ps mean, `reg_clk` 72.3 ps; gates 0.6 to 17.9 um from their registers' centre, on estimated wires after the tree | `make clock-report` |
 | allocations a kilocycle | at least 1000 | 1000 | same run, check goals (bench run `test=workload`) |
 | resolutions a kilocycle | at least 4000 | 4000 | same run |
 | restores a kilocycle | at least 1000 | 1000 | same run |
 | restore latency | at most 6 cycles | 5 cycles, measured by the bench and judged by the check goals | same run |
-| cells | about 48,000 | 49,639 cells from synthesis, 65,533 placed cells with the tree and repair buffers | same run, checks size and placement |
-| outline | die at most 25,524 um2, 1.2 wide to 1 tall, 46% starting utilization | die 173.772 x 146.88 um (25,524 um2, 1.18 to 1), core 169.452 x 142.56 um, 46% at the floorplan, 52.3% routed (standard cells and SRAMs over the core) | `make check-floorplan`, `check-utilization` |
+| cells | about 48,000 | 49,554 cells from synthesis, 66,857 placed cells with the tree and repair buffers | same run, checks size and placement |
+| outline | die at most 25,524 um2, 1.2 wide to 1 tall, 46% starting utilization | die 173.664 x 146.88 um (25,508 um2, 1.18 to 1), core 169.344 x 142.56 um, 46% at the floorplan, 53.0% routed (standard cells and SRAMs over the core) | `make check-floorplan`, `check-utilization` |
 | routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, no open, short or router marker | same run, check routing |
-| SLVT share | at most 32% | 1.3% of 65,533 cells | `make check-vt-mix` |
-| spare cells | 1.5% of instances, a cluster within 20 um of every cell, NAND, NOR, AOI, MUX2, inverter and two scan flops on a clock leaf and a chain | 148 clusters, 1.81% of instances without fill, tap and tie cells, worst distance 16.9 um, every cluster complete, 296 spare flops on `clk` tree leaves and chains | `make check-spares` |
+| SLVT share | at most 32% | 2.1% of 66,857 cells | `make check-vt-mix` |
+| spare cells | 1.5% of instances, a cluster within 20 um of every cell, NAND, NOR, AOI, MUX2, inverter and two scan flops on a clock leaf and a chain | 148 clusters, 1.77% of instances without fill, tap and tie cells, worst distance 17.1 um, every cluster complete, 296 spare flops on `clk` tree leaves and chains | `make check-spares` |
 | slew, capacitance and fanout | 320 ps at every corner | met at SS, TT and FF | same run, check electrical |
-| static IR drop | 3% per rail | 2.37% on VDD (16.6 mV, at an SRAM of the south row) and 1.69% on VSS (11.8 mV, at an SRAM clock buffer), with each SRAM at its own Liberty power | release 1.2 run, check ir (runs/release_1_2.rst) |
-| power | not specified | 90.7 mW on the workload at 1.111 ns, TT: clock 11.5, SRAMs 59.7, sequential 12.2 and combinational 7.2 mW, of which 1.6 mW is leakage | release 1.2 run, check power |
+| static IR drop | 3% per rail | 2.38% on VDD (16.7 mV, at an SRAM of the south row) and 1.76% on VSS (12.3 mV, at a hold buffer at the north edge), with each SRAM at its own Liberty power | same run, check ir |
+| power | not specified | 91.3 mW on the workload at 1.111 ns, TT: clock 11.8, SRAMs 59.7, sequential 12.3 and combinational 7.5 mW, of which 1.6 mW is leakage | same run, check power |
 | scan | 16 chains on `clk` and one on `reg_clk` | 17 chains of 49 to 658 flops shift as traced on the final netlist | `make scan-shift` |
 | unknowns after reset | no control output unknown after reset | none in a four-state Icarus run | `make xcheck` |
 | DRC and LVS | no class of error beyond a stock block's | the DRC deck passes the GDS; every pin traced to its net | same run, checks drc and lvs |
@@ -93,29 +115,30 @@ The figures come from the release 1.2 run (runs/release_1_2.rst), and equal rele
 ## Targets and results, B0
 
 B0 is judged by `signoff/hru_b0.toml` against the same limits, with its own bench and a frozen comparison with the routed A0 block.
-Each column comes from the release run of its release.
+Each column comes from the release run of its release, and each release's B0 is built on that release's A0 block.
 
-| target | specification | release 1.0 (`2583a2b`) | release 1.1 (`5a8cf0e`) | release 1.2 (`8cfe557`) | from |
-|---|---|---|---|---|---|
-| gates per change | at most 30 spare gates | 16 for the held outputs, 14 for the suppress bit | 16 and 14 | 16 and 14 | `make check-eco-gates` |
-| cells | none added, removed, resized or moved | none; 75 nets rerouted | none; 75 nets rerouted by the frozen check's count, 0 held wires changed | none; 75 nets rerouted, 0 held wires changed | `signoff run`, checks frozen and goals |
-| layers through M1 | equal to A0 by layer XOR | M1 differs by 0.0153 um2 in 78 pieces at pin ends | equal on all 19 layers through M1; 45.8 um2 differs above | equal on all 19 layers through M1; 45.8 um2 differs above | `make layer-xor` |
-| spare cells left | at least 1.5% of instances | 1.76% (1,154 spares) | 1.76% (1,154 spares) | 1.76% (1,154 spares) | `make spare-report` |
-| core clock and hold | as A0 | +3.1 ps setup at SS, +1.9 ps hold at FF | +3.1 ps and +1.9 ps | +3.1 ps and +1.9 ps | check slack |
-| workload and latency | as A0 | 1000, 4000 and 1000 a kilocycle, latency 5 cycles | the same | the same | check goals (B0 bench) |
-| crossings and port buffers | as A0, with `reg_wdata[2]` read on `clk` | pass | pass | pass | checks crossings and electrical |
-| exceptions | each matches a path and has its reason | the two `reg_wdata[2]` bounds match no path | pass | pass | check exceptions |
-| routing and DRC | no router marker, no DRC beyond a stock block's | 50 router markers, each between a rerouted net and a held one; 1 M3 corner-to-corner spacing in the DRC deck at one of them | no router marker; the DRC deck passes | no router marker; the DRC deck passes | checks routing and drc |
-| equivalence | the layout against a synthesis of the B0 RTL | 7 bits of a population count undecided against the fresh synthesis; the rtl check passes | the same; against the incremental netlist, every register and output proved on the same layout (runs/b0_incremental.rst) | every register next state and output proved against the incremental netlist; the rtl check passes | checks equiv and rtl |
-| static IR drop | 3% per rail | 2.36% on VDD, 1.68% on VSS, by the project's own drop check | 2.37% and 1.68% by the sign-off's drop check on the same block (runs/power_ir_1_1.rst) | 2.37% and 1.68% by the sign-off's drop check, with each SRAM at its Liberty power | check ir |
-| verdict | SIGNOFF PASS | SIGNOFF FAIL | SIGNOFF OPEN: open equiv, power, ir | SIGNOFF PASS | `signoff run signoff/hru_b0.toml` |
+| target | specification | release 1.0 (`2583a2b`) | release 1.1 (`5a8cf0e`) | release 1.2 (`8cfe557`) | release 1.3 (`fededd6`) | from |
+|---|---|---|---|---|---|---|
+| gates per change | at most 30 spare gates | 16 for the held outputs, 14 for the suppress bit | 16 and 14 | 16 and 14 | 16 and 17 | `make check-eco-gates` |
+| cells | none added, removed, resized or moved | none; 75 nets rerouted | none; 75 nets rerouted by the frozen check's count, 0 held wires changed | none; 75 nets rerouted, 0 held wires changed | none; 81 nets rerouted, 0 held wires changed | `signoff run`, checks frozen and goals |
+| layers through M1 | equal to A0 by layer XOR | M1 differs by 0.0153 um2 in 78 pieces at pin ends | equal on all 19 layers through M1; 45.8 um2 differs above | equal on all 19 layers through M1; 45.8 um2 differs above | equal on all 19 layers through M1; 49.7 um2 differs above | `make layer-xor` |
+| spare cells left | at least 1.5% of instances | 1.76% (1,154 spares) | 1.76% (1,154 spares) | 1.76% (1,154 spares) | 1.72% (1,151 spares) | `make spare-report` |
+| core clock and hold | as A0 | +3.1 ps setup at SS, +1.9 ps hold at FF | +3.1 ps and +1.9 ps | +3.1 ps and +1.9 ps | +3.8 ps and +1.7 ps | check slack |
+| workload and latency | as A0 | 1000, 4000 and 1000 a kilocycle, latency 5 cycles | the same | the same | the same | check goals (B0 bench) |
+| crossings and port buffers | as A0, with `reg_wdata[2]` read on `clk` | pass | pass | pass | pass | checks crossings and electrical |
+| exceptions | each matches a path and has its reason | the two `reg_wdata[2]` bounds match no path | pass | pass | pass | check exceptions |
+| routing and DRC | no router marker, no DRC beyond a stock block's | 50 router markers, each between a rerouted net and a held one; 1 M3 corner-to-corner spacing in the DRC deck at one of them | no router marker; the DRC deck passes | no router marker; the DRC deck passes | no router marker; the DRC deck passes | checks routing and drc |
+| equivalence | the layout against a synthesis of the B0 RTL | 7 bits of a population count undecided against the fresh synthesis; the rtl check passes | the same; against the incremental netlist, every register and output proved on the same layout (runs/b0_incremental.rst) | every register next state and output proved against the incremental netlist; the rtl check passes | every register next state and output proved against the incremental netlist; the rtl check passes | checks equiv and rtl |
+| static IR drop | 3% per rail | 2.36% on VDD, 1.68% on VSS, by the project's own drop check | 2.37% and 1.68% by the sign-off's drop check on the same block (runs/power_ir_1_1.rst) | 2.37% and 1.68% by the sign-off's drop check, with each SRAM at its Liberty power | 2.38% and 1.76% by the sign-off's drop check | check ir |
+| verdict | SIGNOFF PASS | SIGNOFF FAIL | SIGNOFF OPEN: open equiv, power, ir | SIGNOFF PASS | SIGNOFF PASS | `signoff run signoff/hru_b0.toml` |
 
 ## Revision C0, in progress
 
 C0 is an all-layer revision with B0's function that recovers clock power and hold-repair area (see the plan, Revision C0).
 `make c0-sources` applies `c0/rtl.patch` to the B0 sources, and C0 has its own flow settings (`c0/config.mk`), don't-use list, hooks and sign-off configuration (`signoff/hru_c0.toml`) under the same limits, so A0 and B0 build as released.
-C0 is not yet signed off, so release 1.3 is not made.
+C0 is not yet signed off, so no release holds it.
 Its figures so far come from run 6 (runs/c0_route.rst), routed as a measurement before fill and ECO, and judged by the sign-off's power and slack checks only.
+Run 6 was built from the release 1.2 RTL, and `make c0-sources` now takes release 1.3's, with the register-access change, on which the C0 bench passes all its runs.
 
 | figure | A0, release 1.2 | C0 target | C0 run 6, routed (runs/c0_route.rst) |
 |---|---|---|---|
@@ -146,7 +169,7 @@ The spare report counts the pair as one MUX2, and a metal-only change counts it 
 
 ## Open items and known weaknesses
 
-`signoff/pending` is empty, and both revisions passed the sign-off and its release bars in the release 1.2 run.
+`signoff/pending` is empty, and both revisions passed the sign-off and its release bars in the release 1.3 run.
 
 - The incremental B0 synthesis has no test of its own. Its result is judged by the equivalence check against the layout and by the rtl check against the B0 RTL, and a cone kept from A0 at a changed point would fail the first.
 - Power-grid review findings that stay open (see the design review, Power grid review): the routing use over the matrix guide was never compared with the first clean run's, and the core M5 at 5.4 um over the guide was never tried (G1); no run has put the SRAM M6 pairs on the core's M6 levels, and the drop check still judges each SRAM at one point near its centre (G3, and the rest of G4); the routed block's voltage file has not been read by tile (G6). The three stock via classes that the denser grid multiplies are now counted on the sampled DRC windows (G9), but the first clean run's counts have no window count, so their growth is not given.
@@ -154,7 +177,9 @@ The spare report counts the pair as one MUX2, and a metal-only change counts it 
 
 Also open:
 
-- C0 is not signed off. Run 6 is routed, as a measurement only: it misses setup at SS by 35.9 ps and hold at FF by 11.2 ps (runs/c0_route.rst). Run 7's global routing, with the fixes above, is the next candidate for routing. C0's ECO stage (`make c0-eco`), whole sign-off in `func` and `shift` at SS, TT and FF (`make signoff-c0`), own checks, hand-off views and its section in the integration notes are still to come, and so is release 1.3. No C0 figure is a sign-off figure yet. The interface specification has its Revision C0 section.
+- C0 is not signed off. Run 6 is routed, as a measurement only: it misses setup at SS by 35.9 ps and hold at FF by 11.2 ps (runs/c0_route.rst). Run 7's global routing, with the fixes above, is the next candidate for routing. C0's ECO stage (`make c0-eco`), whole sign-off in `func` and `shift` at SS, TT and FF (`make signoff-c0`), own checks, hand-off views and its section in the integration notes are still to come, and so is a release with C0. No C0 figure is a sign-off figure yet, and run 6 was built from the release 1.2 RTL, before the register-access change. The interface specification has its Revision C0 section.
+- Release 1.3 was built in three parts one after the other in one clone (`make eco-timing`, the A0 sign-off, `make signoff-b0`), not by one `make signoff`, and its A0 release run shared the machine with the B0 record run (runs/release_1_3.rst).
+- The ECO stage's slew guard, which stops the stage when the swaps add a slew violation, has no test of its own and has not yet stopped a run. Its undo of a swap that raises an input over 315 ps acted once, on release 1.3.
 - C0's ECO stage repairs setup only, by Vt swaps, as A0's does; a hold miss that the sign-off finds after routing has no scripted repair yet.
 - Run 6's SRAM taps miss their goal by -59 to +37 ps, because a tap's delay over 60 to 120 um of wire is not linear in its length.
 - `c0/clock_taps.tcl` and `c0/hold_cells.tcl` have no test of their own beyond the runs that used them.
@@ -174,7 +199,7 @@ Also open:
 |---|---|
 | `bash .ci/run` | the test command: sign-off of the lock, the design description, the testbench, coverage and mutants for A0 and for C0, the A0 flow through placement with its checks, the early sign-off of the placed A0 block and of the C0 synthesis, and the project's own checks on the placed block and on their bad inputs |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages in `build/flow`, each restarting from the previous stage's database |
-| `make eco-timing` | the sign-off's extraction of the routed block, Vt swaps on its failing setup paths against it, and the block's final stage and GDS again, in the flow variant `eco` |
+| `make eco-timing` | the sign-off's extraction of the routed block, Vt swaps on its failing setup paths against it that keep each swapped cell's inputs within 315 ps of slew, and the block's final stage and GDS again, in the flow variant `eco` |
 | `make views` | the hand-off views in `build/views`: `hru.gds`, the abstract `hru.lef`, Liberty and SPEF at the slow, typical and fast corners, the netlist `hru.v` and the constraints `hru.sdc` |
 | `make own-checks` | the project's own checks, each followed by a run on its bad input |
 | `make clock-report` | insertion delay and skew by clock, corner and sink kind, and the distance from each clock gate to its registers |
