@@ -33,6 +33,7 @@ RTL freeze
 The RTL is frozen at commit ``460496b``, which retimed the register handshake's resets after the second review of the plan.
 The runs through the clock tree and routing asked for no further RTL change, since their misses were mended in the flow.
 A later RTL change needs a reason from a report, a review or a failing test, and the run record or review row that gives it.
+Release 1.3 changes the register handshake once more, because the bench's sweep of a ``clk`` reset across a counter read failed on the frozen RTL (runs/release_1_3.rst).
 
 Units
 -----
