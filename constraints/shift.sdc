@@ -55,8 +55,11 @@ set_output_delay {*}$register_clock -min 0 $register_outputs
 # scan_en's budget on clk cannot time its flops, and the crossing bound below
 # would hold them to one functional period. They are bounded from the pin to
 # the shift period instead, so that the 4000 ps outside the block and the
-# scan_en tree inside it fit one 10 ns test cycle.
-set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en] -to [get_clocks reg_clk]
+# scan_en tree inside it fit one 10 ns test cycle. Before the scan flops are
+# swapped in, scan_en reaches no register and the bound is left out.
+if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]] > 0} {
+  set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en] -to [get_clocks reg_clk]
+}
 
 # Resets
 # rst_n and reg_rst_n assert asynchronously and are released through two-flop

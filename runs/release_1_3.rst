@@ -144,6 +144,19 @@ Release bars
 The first A0 run was started with ``--record --release`` together, which the command refuses (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``), so each configuration had a record run and then a release run.
 The A0 release run shared the machine with the B0 record run for about 20 minutes, at eight threads each, in 45 GB, and both ended with status 0.
 
+After the release
+-----------------
+
+A CI run of commit ``9b0d3b7`` in a fresh clone with an empty HOME passed 15 of its 16 steps and failed the early sign-off of the C0 synthesis:
+
+.. code-block:: text
+
+   fail paths: 1 of 16 exceptions match no path in any mode: set_max_delay at constraints/shift.sdc:59
+
+The synthesised netlist has no scan flop yet, so ``scan_en`` reaches no register there.
+The shift SDC now sets the chain-16 bound only where scan flops exist.
+On the placed A0 block the early sign-off then counts 14 exceptions over 1,211 endpoints with a longest bound of 11.111 ns, as the release's record run did, and the early sign-off of the C0 synthesis passes.
+
 Not run
 -------
 

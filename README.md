@@ -27,6 +27,7 @@ The first sign-off of the new block failed on two items, which the flow now hand
 Chain 16 shifts on `reg_clk`, which the `clk`-to-`reg_clk` crossing bound held to 1,111 ps from `scan_en`, so the shift SDC now bounds `scan_en` to those flops from the pin to the 10 ns shift period.
 One select-loop input read 325 ps of slew, 5 ps over the limit, at the far end of a long branch, so the ECO stage now undoes a Vt swap that raises an input over 315 ps and swaps the net's driver instead.
 The B0 suppress-bit change finds the `CONTROL` write in the shape that the new synthesis gives it, and takes 17 spare gates where it took 14.
+After the release, the shift SDC sets that bound only where scan flops exist, so that a netlist from synthesis, which has none, is judged without it. On the release blocks the exceptions are the same (runs/release_1_3.rst, After the release).
 
 The pictures below come from the release 1.3 blocks, drawn by the scripts of `make pictures`.
 The worst setup path at SS, from `u_age_matrix/pending_band[294]` to `u_entry_table/select_hash[2]` with 3.8 ps of slack on the sign-off's extraction, runs from an age-matrix flop at the north edge east between the SRAM rows, back west, and south-east to the select registers beside the south SRAM row.
